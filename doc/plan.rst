@@ -1,0 +1,309 @@
+HOMER-AME specification
+=======================
+
+HOMER-AME is the breaker arc-model engine of the relay-test real-time
+simulator. Once per 2 us simulation step the network solver sends the
+Thevenin equivalent (V, R) of each of up to 48 breaker poles over the north
+edge, and the block returns each pole's arc current within 36 core cycles.
+Behind the current, every pole's arc conductance g is advanced by one exact
+exponential step of the Mayr model below a per-pole current threshold, or of
+the Cassie model above it. A fault sequencer opens and closes the contacts of
+16 three-phase breakers from a timed event list and from the relay's trip and
+close inputs. A history recorder logs what happened, a playback streamer
+sends chosen poles' voltage and current south to the amplifier interface, and
+a configuration ring slave on the west edge gives the host access to every
+register and memory.
+
+The block is one flat ``homer_ame`` on IHP SG13G2, clocked at 155 MHz
+(6.45 ns) at the slow corner (1.08 V, 125 C), with about 105,000 cells and
+nine 256x64 SRAMs in a 4:1 outline. The ports, registers and every outcome
+seen from outside are in the interface document, and the number formats and
+algorithms in the arithmetic document. This page gives the structure, the
+budgets and the floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Role
+   * - ``homer_ame``
+     - 1
+     - pin registers, core reset synchronizer, step-strobe tree, lane steering
+   * - ``arc_lane``
+     - ``LANES``
+     - current and update pipeline, with its two parameter memories
+   * - ``pole_state_file``
+     - ``LANES``
+     - the lane's 48 / ``LANES`` pole states in flops
+   * - ``fault_sequencer``
+     - 1
+     - step and cycle counters, breaker state machines, event-list walker
+   * - ``history_recorder``
+     - 1
+     - contact and arc event queues, two history rings
+   * - ``playback_streamer``
+     - 1
+     - sample merge, two playback buffers, the valid/ready stream
+   * - ``ring_slave``
+     - 1
+     - ring frames, the crossing to the core, block registers and the
+       configuration bus
+   * - ``fp_add``, ``fp_mul``, ``fp_recip``, ``fp_sqrt``, ``fp_compare``
+     - in each lane
+     - binary32 units of the arithmetic document
+   * - ``sram_256x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     -
+     - wrappers of the SRAM macro, the clock-gate cell and the synchronizers
+
+The sizing parameter ``LANES`` is 1 to 3 and is set from the first
+synthesis. Pole p is always processed by lane p mod ``LANES``, so each lane
+owns 48 / ``LANES`` poles and a full step issues in 48 / ``LANES`` cycles.
+
+Lane pipeline
+-------------
+
+A lane never stalls. Each word entering it leaves as exactly one current
+word, 27 cycles after the edge that samples it, which leaves 9 cycles of the
+specification's 36 for timing closure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Edge after sampling
+   * - input pin register
+     - 1
+     - 0
+   * - pole-state read and operand select
+     - 1
+     - 1
+   * - recip(g): unpack and seed 1, Newton step 2, Newton step 4, round 1
+     - 8
+     - 9
+   * - R + r
+     - 3
+     - 12
+   * - recip(R + r)
+     - 8
+     - 20
+   * - V * y
+     - 3
+     - 23
+   * - transport to the lane's north pin gap
+     - 2
+     - 25
+   * - output pin register
+     - 1
+     - 27
+
+The lane then computes the arc voltage for playback and the new
+conductance. The Cassie branch is the longer one: G = \|i\| u_inv, G\ :sup:`2`,
+g\ :sup:`2` - G\ :sup:`2`, a\ :sup:`2` times that, the sum and the square
+root take 3 + 3 + 3 + 3 + 3 + 16 cycles after the current, and the floor and
+the event compare one more. The state is written back at edge 58 in every
+case, so the Mayr branch is delayed to match. The parameter word is read from
+the lane's two macros so that it lands two stages before its first use, and
+its 128 bits are not carried through the reciprocal chain.
+
+A full step at ``LANES`` = 2 sends 24 words a lane. Its last current leaves
+23 + 27 = 50 cycles after its first word is sampled, inside the
+specification's 48 / ``LANES`` + 35 = 59.
+
+Memories
+--------
+
+All nine memories are RM_IHPSG13_1P_256x64_c2_bm_bist, 784.48 x 118.78 um
+(0.093 mm\ :sup:`2`) each, 0.84 mm\ :sup:`2` together. The wrapper ties A_DLY
+high and holds the BIST port inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Use
+   * - 2 per lane
+     - parameters, read together as one 128-bit word at {set, local pole}
+   * - 1
+     - event list
+   * - 2
+     - contact history and arc history rings
+   * - 2
+     - playback buffers, one for even and one for odd steps
+
+The read path sets the placement of every memory. At the slow corner the
+macro's clock-to-data is 5.15 to 5.46 ns with the output loads we expect. Of
+the 6.45 ns cycle, 0.2 ns goes to setup uncertainty and about 0.27 ns to the
+5% derate on the macro's delay, which leaves about 0.5 ns for the wire to the
+first flop and its setup. So every data output goes straight into a landing
+flop placed at its pin, and no logic stands between them. Address and write
+data have most of a cycle to spare. All signal pins of the macro lie on one
+long edge in Metal2, so each macro faces that edge toward the logic.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reaches
+   * - ``clk``
+     - 6.45 ns
+     - everything except the ring side of ``ring_slave``
+   * - ``ring_clk``
+     - 40 ns
+     - the ring side of ``ring_slave``
+   * - both in scan shift
+     - 40 ns
+     - the chains of their own domain
+
+The clocks are asynchronous. The only crossing is the ring slave's four-phase
+request and acknowledge handshake. Each direction passes one level through
+``sync_2ff``, and the address, data and direction stay unchanged while the
+request is high. Every crossing and both reset inputs are bounded to one core
+period by set_max_delay.
+
+Each domain has its own ``reset_sync``. It samples the reset pin with two
+flops of its clock, so both the assertion and the release of the internal
+reset are synchronous to the clock. We chose synchronous assertion so that no
+control register can change near a clock edge and violate an SRAM pin's setup
+or hold window, which would put the memory contents at risk when the reset
+pin falls. The internal reset then drives the asynchronous reset pins of the
+valid, state and control flops, and the recovery and removal checks time it.
+``scan_mode`` bypasses both synchronizers.
+
+The ring side keeps its own copy of the core reset. It is cleared at once by
+the ``rst_n`` pin and released by two ``ring_clk`` flops, and then passes
+through two more ``ring_clk`` flops that ``rst_n`` does not clear. Only that
+last output reaches the ring state machine, so the ring logic never sees the
+asynchronous edge directly. The minimum reset of 320 ns (8 ring cycles) covers
+the two synchronizer stages on either clock, these four flops and one
+handshake.
+
+Clock gating and scan
+---------------------
+
+A lane is busy 24 of every 310 cycles, so its data registers are clock-gated
+in stage groups with ``clock_gate`` around sg13g2_slgcp_1. A group's enable is
+the OR of the valid bits entering each of its stages, so the last words of a
+step drain through the group. The valid bits and every write enable stay on
+the free-running clock. The gate's test enable is ``scan_en``.
+
+Full scan has 16 chains, 15 on ``clk`` and one on ``ring_clk``. The flops are
+swapped to scan flops after the floorplan and stitched by placement after a
+first global placement. No chain mixes the clocks, and no chain ends on a
+synchronizer's first stage.
+
+Port budgets
+------------
+
+Each budget counts from the mean clock arrival at the block's registers. The
+inside path is what is left of the period for the pin register and the wire
+to the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay
+     - Inside path
+   * - ``sol_*``
+     - ``clk``
+     - 40%, 2.58 ns
+     - 3.87 ns less uncertainty
+   * - ``amp_*``
+     - ``clk``
+     - 45%, 2.90 ns
+     - 3.55 ns less uncertainty
+   * - ``ring_*``, ``scan_*``
+     - ``ring_clk``
+     - 50%, 20 ns
+     - 20 ns less uncertainty
+
+``amp_pb_ready`` is the one input without a pin register. Valid/ready needs
+the output registers' next value to depend on ready in the same cycle, so
+ready drives a two-input choice in front of the 65 playback output registers,
+within the 3.55 ns left after its input delay.
+
+Area and outline
+----------------
+
+The plan estimate is about 40,000 cells per lane and 25,000 for the rest. A
+lane of about 60 stages averaging 200 bits is about 12,000 flops, and at
+roughly 64 um\ :sup:`2` per scan flop the lanes' flops alone exceed 1.5
+mm\ :sup:`2`, so we expect more cell area than the requirements' 1.9
+mm\ :sup:`2`. The outline is set from the area that synthesis measures. With
+cells and macros over the core at 62% starting utilization and a 4:1 aspect,
+a core area A gives a width of 2 sqrt(A) and a height of sqrt(A) / 2. For 2.2
+mm\ :sup:`2` of cells and 0.84 mm\ :sup:`2` of macros that is about 4.9
+mm\ :sup:`2`, 4430 x 1107 um. The runs record the measured area and the
+outline that it gives, and the outline is fixed at RTL freeze.
+
+Floorplan
+---------
+
+The floorplan is drawn for ``LANES`` = 2. The parameter pairs sit along the
+north edge over their lanes, upright (R0) with their pins facing south toward
+the lane. The event, playback and history macros sit along the south edge,
+mirrored (MX) with their pins facing north. A control region at the west end
+holds the ring slave, the sequencer, the recorder and the streamer.
+
+.. code-block:: text
+
+    north [ ctl | gap 0 | lane 0 A | lane 0 B | gap 1 | lane 1 A | lane 1 B ]
+          +--------+------------------------+------------------------+
+    west  | ring   | lane 0 slices ->       | lane 1 slices ->       |
+    ring  | seq    |                        |                        |
+    scan  | rec    |                        |                        |
+          | stream |                        |                        |
+          +--------+------------------------+------------------------+
+    south [ event | amp gap | playback 0 | playback 1 | contact history | arc history ]
+
+The solver pins of lane k enter through a gap of about 130 um at the lane's
+west end, and ``clk``, ``rst_n`` and ``sol_step`` use the gap of lane 1 near
+the middle. The port registers fill each gap and the rows just south of it.
+The ``amp_*`` pins use a gap of about 110 um next to the control region. The
+ring and scan pins are on the west edge.
+
+Each lane flows west to east. Every lane pipeline register has a slice, one
+or two columns of flop sites, and its bits stand in bit order from north to
+south, so a bit keeps its row from stage to stage. The slice placement script
+places them and the logic is placed around them. Every bit must stay within
+two rows of its site on the routed database. The current travels back to the
+lane's pin gap in the two transport stages.
+
+The step strobe is registered at its pin and reaches the sequencer and every
+lane through a two-level register tree. ``clk`` enters at the middle of the
+north edge and drives a trunk along the long axis, with leaf clusters of at
+most 8 sinks because of the kit's fanout limit of 8. ``ring_clk`` enters on
+the west edge and reaches only the ring slave.
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5
+straps that also cross the SRAMs' upright Metal4 supply pins, and vertical
+TopMetal1 straps, which are the block's supply pins. TopMetal2 belongs to the
+chip. We assume the chip feeds the block from TopMetal2 straps, a VDD and VSS
+pair every 75.6 um, so the power sources for the drop analysis are where
+those cross the TopMetal1 straps. The static drop limit is 3% of the supply on
+each rail.
+
+Verification
+------------
+
+The bit-exact reference model is the arithmetic document's algorithms in
+Python, with a test against the closed-form Mayr and Cassie solutions in
+double precision. The top-level testbench is written from this specification
+and the interface document, holds a cycle-accurate reference of them, and
+checks every output bit for bit. Its workload run sends full-rate steps and
+measures the worst latency and the step time. Sign-off runs the testbench on
+the RTL and the netlists, with coverage and mutants, and the project's own
+scripts cover scan shift, the four-state reset check and the slice check.
