@@ -1,0 +1,71 @@
+# HOMER-AME build
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/settings.mk
+include tools/tools.mk
+
+RESULTS = build/$(DESIGN)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export DESIGN LANES THREADS RESULTS RTL_FILES SDC_FUNC SDC_SHIFT PLACE_UTILIZATION_MAX
+export $(FLOW_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS)
+
+.PHONY: synth floorplan scan pdn place check-floorplan clean FORCE
+
+synth: $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_floorplan.odb
+scan: $(RESULTS)/3_scan.odb
+pdn: $(RESULTS)/4_pdn.odb
+place: $(RESULTS)/5_place.odb
+
+# A stage's input sum holds the tools' versions, its settings and the content of its inputs. It is rewritten only when
+# that changes, so a stage reruns on a change of content and not on a new time stamp.
+define input_sum
+	@mkdir -p $(@D)
+	@{ echo '$(TOOL_VERSIONS)'; $(foreach name,$(2),echo '$(name) = $($(name))';) sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+$(RESULTS)/1_synth.sum: FORCE
+	$(call input_sum,$(RTL_FILES) tools/synth.tcl $(SDC_FUNC),$(FLOW_SETTINGS) $(SYNTH_SETTINGS) RTL_FILES)
+
+$(RESULTS)/1_synth.v: $(RESULTS)/1_synth.sum
+	$(SYNTH_RUN) > $(RESULTS)/1_synth.log 2>&1 || { tail -20 $(RESULTS)/1_synth.log; exit 1; }
+
+# Floorplan
+$(RESULTS)/2_floorplan.sum: $(RESULTS)/1_synth.v FORCE
+	$(call input_sum,$< flow/floorplan.tcl $(SDC_FUNC),$(FLOW_SETTINGS) $(FLOORPLAN_SETTINGS))
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_floorplan.sum
+	$(FLOORPLAN_RUN) -log $(RESULTS)/2_floorplan.log flow/floorplan.tcl > /dev/null
+
+# Scan flip-flops
+$(RESULTS)/3_scan.sum: $(RESULTS)/2_floorplan.odb FORCE
+	$(call input_sum,$< flow/scan.tcl,$(FLOW_SETTINGS) $(SCAN_SETTINGS))
+
+$(RESULTS)/3_scan.odb: $(RESULTS)/3_scan.sum
+	$(SCAN_RUN) -log $(RESULTS)/3_scan.log flow/scan.tcl > /dev/null
+
+# Power grid
+$(RESULTS)/4_pdn.sum: $(RESULTS)/3_scan.odb FORCE
+	$(call input_sum,$< flow/pdn.tcl,$(FLOW_SETTINGS) $(PDN_SETTINGS))
+
+$(RESULTS)/4_pdn.odb: $(RESULTS)/4_pdn.sum
+	$(PDN_RUN) -log $(RESULTS)/4_pdn.log flow/pdn.tcl > /dev/null
+
+# Placement and scan stitching
+$(RESULTS)/5_place.sum: $(RESULTS)/4_pdn.odb FORCE
+	$(call input_sum,$< flow/place.tcl flow/slices.tcl flow/scan_stitch.tcl $(SDC_FUNC),$(FLOW_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS))
+
+$(RESULTS)/5_place.odb: $(RESULTS)/5_place.sum
+	$(PLACE_RUN) -log $(RESULTS)/5_place.log flow/place.tcl > /dev/null
+
+# Floorplan targets on the placed design
+check-floorplan: $(RESULTS)/5_place.odb
+	openroad -no_init -no_splash -threads $(THREADS) -exit tests/check_floorplan.tcl
+
+clean:
+	rm -rf $(RESULTS)

@@ -1,0 +1,77 @@
+# HOMER-AME flow settings, by stage. Each stage's list of names goes into its input sum.
+
+# Whole flow
+DESIGN = homer_ame
+LANES = 2
+THREADS = 8
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_LEF = $(PLATFORM_DIR)/lef/$(SRAM).lef
+SRAM_SLOW_LIB = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_FAST_LIB = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+SDC_FUNC = constraints/func.sdc
+SDC_SHIFT = constraints/shift.sdc
+FLOW_SETTINGS = DESIGN LANES THREADS TECH_LEF CELL_LEF CELL_SLOW_LIB CELL_FAST_LIB SRAM SRAM_LEF SRAM_SLOW_LIB SRAM_FAST_LIB
+
+# Synthesis
+# Scan cells, the clock gate without a test enable and the platform's barred cells stay out of mapping. The scan stage
+# brings the scan cells, and the RTL instantiates its clock gates.
+DONT_USE = sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+SYNTH_SETTINGS = DONT_USE
+
+# Floorplan
+# The outline comes from CORE_UTILIZATION of the synthesized cells and the SRAMs until CORE_SIZE freezes it ("W H" in um).
+CORE_UTILIZATION = 62
+CORE_ASPECT = 4
+CORE_SIZE =
+CORE_MARGIN = 2.4
+SITE = CoreSite
+MACRO_HALO = 10
+MACRO_SPACING = 10
+NORTH_PIN_GAP = 130
+SOUTH_PIN_GAP = 110
+NORTH_SOUTH_PIN_LAYER = Metal4
+WEST_PIN_LAYER = Metal3
+NORTH_SOUTH_PIN_PITCH = 0.96
+WEST_PIN_PITCH = 2.52
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_SIZE CORE_MARGIN SITE MACRO_HALO MACRO_SPACING NORTH_PIN_GAP SOUTH_PIN_GAP \
+    NORTH_SOUTH_PIN_LAYER WEST_PIN_LAYER NORTH_SOUTH_PIN_PITCH WEST_PIN_PITCH
+
+# Scan
+SCAN_CHAINS = 16
+# Asynchronous input pins: a flop that samples one is a synchronizer's first stage, where no chain may end
+SCAN_ASYNC_INPUTS = rst_n ring_rst_n
+SCAN_SETTINGS = SCAN_CHAINS SCAN_ASYNC_INPUTS
+
+# Power grid
+# TopMetal1 pairs sit at the chip's TopMetal2 pitch, so that every chip strap crosses a block strap of its net.
+GRID_TOP_PITCH = 75.6
+GRID_TOP_WIDTH = 4.0
+GRID_TOP_OFFSET = 18.9
+GRID_STRAP_PITCH = 30.24
+GRID_STRAP_WIDTH = 1.2
+# Metal5 straps lie midway between two rails, clear of the pads of the rails' via stacks to TopMetal1
+GRID_STRAP_OFFSET = 1.29
+GRID_SRAM_STRAP_PITCH = 15.0
+GRID_SRAM_STRAP_WIDTH = 2.0
+GRID_SRAM_STRAP_OFFSET = 3.0
+PDN_SETTINGS = GRID_TOP_PITCH GRID_TOP_WIDTH GRID_TOP_OFFSET GRID_STRAP_PITCH GRID_STRAP_WIDTH GRID_STRAP_OFFSET \
+    GRID_SRAM_STRAP_PITCH GRID_SRAM_STRAP_WIDTH GRID_SRAM_STRAP_OFFSET SRAM MACRO_HALO
+
+# Placement
+SIGNAL_LAYERS = Metal1-Metal5
+# Global-route capacity kept back per layer, which the placer also reads for routability
+LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+PLACE_DENSITY = 0.70
+# Cells and SRAMs over the core after placement, held by tests/check_floorplan.tcl
+PLACE_UTILIZATION_MAX = 70
+PLACE_TIMING_DRIVEN = 1
+# Lane pipeline registers go to bit slices once the lane RTL is in; their names begin laneN_ or stageN_
+SLICE_PLACEMENT = 0
+SLICE_REGISTERS = ^(lane|stage)[0-9]+_
+PLACE_SETTINGS = SIGNAL_LAYERS LAYER_ADJUSTMENTS PLACE_DENSITY PLACE_TIMING_DRIVEN SLICE_PLACEMENT SLICE_REGISTERS \
+    SRAM MACRO_HALO NORTH_PIN_GAP

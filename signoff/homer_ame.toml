@@ -1,0 +1,59 @@
+include = "signoff/homer_ame.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/homer_ame/1_synth.v"
+def = "build/homer_ame/final.def"
+gds = "build/homer_ame/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL declares the scan ports and ties scan_out low, and the flow swaps in scan flops and stitches the chains"
+
+# Configuration ring to core: the request is synchronized into clk, and address, data and direction stay
+# stable while it is high, so the core reads them only behind the synchronized request.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_slave.u_frame_port.request"]
+modes = ["func"]
+reason = "four-phase request from the ring frame port through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_slave.u_frame_port.request_write",
+        "u_ring_slave.u_frame_port.request_address", "u_ring_slave.u_frame_port.request_data"]
+modes = ["func"]
+reason = "held stable by the ring side while its request is high, and read by the core behind the synchronized request"
+
+# Core to configuration ring: the acknowledge returns through sync_2ff, with the response held until it falls.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_slave.u_register_block.acknowledge"]
+modes = ["func"]
+reason = "four-phase acknowledge from the core register block through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_slave.u_register_block.response_data", "u_ring_slave.u_register_block.response_bad"]
+modes = ["func"]
+reason = "held stable by the core while its acknowledge is high, and read by the ring side behind the synchronized acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by its own reset synchronizer, and rst_n also by the ring side's copy of the core reset"

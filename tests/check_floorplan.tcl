@@ -1,0 +1,250 @@
+# Holds the placed design to the floorplan targets: openroad -no_init -exit tests/check_floorplan.tcl
+# Settings come from flow/settings.mk, overridden by the environment as make does; CHECK_DEF names another DEF.
+
+# Settings
+set settings {}
+set file [open flow/settings.mk]
+foreach line [split [read $file] \n] {
+    if {[regexp {^([A-Z_]+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+        dict set settings $name $value
+    }
+}
+close $file
+proc setting {name} {
+    if {[info exists ::env($name)]} {
+        set value $::env($name)
+    } elseif {[dict exists $::settings $name]} {
+        set value [dict get $::settings $name]
+    } else {
+        error "no setting $name"
+    }
+    while {[regexp {\$\(([A-Z_]+)\)} $value -> inner]} {
+        set value [string map [list "\$($inner)" [setting $inner]] $value]
+    }
+    return $value
+}
+
+set def_file [expr {[info exists env(CHECK_DEF)] ? $env(CHECK_DEF) : "build/[setting DESIGN]/5_place.def"}]
+read_lef [setting TECH_LEF]
+read_lef [setting CELL_LEF]
+read_lef [setting SRAM_LEF]
+read_def $def_file
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failed 0
+set passed 0
+proc result {name problems detail} {
+    if {[llength $problems]} {
+        puts "FAIL $name: [llength $problems] problems, such as [lrange $problems 0 4]"
+        incr ::failed
+    } else {
+        puts "PASS $name: $detail"
+        incr ::passed
+    }
+}
+proc um {value} {
+    format %.2f [expr {double($value) / $::dbu}]
+}
+
+# Utilization: cells and SRAMs over the core. The floor holds only while the outline follows the synthesized area.
+set used 0.0
+set srams {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    if {[$master getName] eq [setting SRAM]} {
+        lappend srams $inst
+    }
+}
+set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+set target [setting CORE_UTILIZATION]
+set ceiling [setting PLACE_UTILIZATION_MAX]
+set problems {}
+if {$utilization > $ceiling} {
+    lappend problems [format "%.1f%% over the ceiling of %s%%" $utilization $ceiling]
+}
+if {[setting CORE_SIZE] eq "" && $utilization < $target - 1.0} {
+    lappend problems [format "%.1f%% under the target of %s%%" $utilization $target]
+}
+set frozen [expr {[setting CORE_SIZE] eq "" ? "outline from the synthesized area" : "outline frozen at [setting CORE_SIZE]"}]
+result utilization $problems [format "%.1f%% (%s, ceiling %s%%)" $utilization $frozen $ceiling]
+
+# Outline aspect
+set aspect [expr {double([$core dx]) / [$core dy]}]
+set problems {}
+if {abs($aspect / [setting CORE_ASPECT] - 1.0) > 0.01} {
+    lappend problems [format "core %s x %s um is %.3f:1" [um [$core dx]] [um [$core dy]] $aspect]
+}
+result outline $problems [format "core %s x %s um, %.3f:1" [um [$core dx]] [um [$core dy]] $aspect]
+
+# SRAMs: nine, inside the core, north row R0 (pins south) for the parameter pairs, south row MX (pins north) for the rest
+set problems {}
+if {[llength $srams] != 9} {
+    lappend problems "[llength $srams] SRAMs"
+}
+foreach inst $srams {
+    set name [string map {\\ {}} [$inst getName]]
+    set box [$inst getBBox]
+    if {[string match *u_param_* $name]} {
+        set row north
+        set orient R0
+        set on_edge [expr {[$box yMax] == [$core yMax]}]
+    } else {
+        set row south
+        set orient MX
+        set on_edge [expr {[$box yMin] == [$core yMin]}]
+    }
+    if {[$inst getOrient] ne $orient} {
+        lappend problems "$name is [$inst getOrient], not $orient"
+    }
+    if {!$on_edge} {
+        lappend problems "$name is off the $row edge"
+    }
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
+        lappend problems "$name is outside the core"
+    }
+}
+result sram_rows $problems "[llength $srams] SRAMs, parameter pairs north in R0, the rest south in MX"
+
+# Keep-outs: no cell within the halo of an SRAM
+set halo [expr {round([setting MACRO_HALO] * $dbu)}]
+set problems {}
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    incr cells
+    set box [$inst getBBox]
+    foreach sram $srams {
+        set keep [$sram getBBox]
+        if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+            [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+            lappend problems "[$inst getName] in the keep-out of [$sram getName]"
+        }
+    }
+}
+result keep_outs $problems "$cells cells clear of the SRAMs by [setting MACRO_HALO] um"
+
+# Pins: each interface on its edge, the solver pins of lane k in lane k's gap and the amplifier pins in theirs
+proc sram_box {part} {
+    foreach inst $::srams {
+        if {[string first $part [string map {\\ {}} [$inst getName]]] >= 0} {
+            return [$inst getBBox]
+        }
+    }
+    error "no SRAM $part"
+}
+set north_gap [expr {round([setting NORTH_PIN_GAP] * $dbu)}]
+for {set lane 0} {$lane < [setting LANES]} {incr lane} {
+    set west [[sram_box "lane\[$lane\].u_arc_lane.u_param_a."] xMin]
+    set gap($lane) [list [expr {$west - $north_gap}] $west]
+}
+set amplifier_gap [list [[sram_box u_event_list] xMax] [[sram_box u_playback_0] xMin]]
+proc edge_of {box} {
+    set die $::die
+    if {[$box yMax] == [$die yMax]} { return north }
+    if {[$box yMin] == [$die yMin]} { return south }
+    if {[$box xMin] == [$die xMin]} { return west }
+    if {[$box xMax] == [$die xMax]} { return east }
+    return inside
+}
+set problems {}
+set pins 0
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set bpins [$term getBPins]
+    if {![llength $bpins]} {
+        lappend problems "$name has no pin"
+        continue
+    }
+    incr pins
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set edge [edge_of $box]
+    set lane -1
+    if {[regexp {^sol_(in|out)_(valid|volt|res|pole|cur)\[(\d+)\]$} $name -> way word bit]} {
+        set width [dict get {valid 1 volt 32 res 32 cur 32 pole 6} $word]
+        set lane [expr {$bit / $width}]
+    }
+    switch -glob $name {
+        sol_step - clk - rst_n { set wanted north; set lane 1 }
+        sol_* { set wanted north }
+        amp_* { set wanted south }
+        ring_* - scan_* { set wanted west }
+        default { set wanted none }
+    }
+    if {$edge ne $wanted} {
+        lappend problems "$name on the $edge edge, not $wanted"
+    } elseif {$lane >= 0 && ($x < [lindex $gap($lane) 0] || $x > [lindex $gap($lane) 1])} {
+        lappend problems "$name at x [um $x] outside lane $lane's gap"
+    } elseif {$wanted eq "south" && ($x < [lindex $amplifier_gap 0] || $x > [lindex $amplifier_gap 1])} {
+        lappend problems "$name at x [um $x] outside the amplifier gap"
+    }
+}
+result pin_sides $problems "$pins signal pins on their edges and in their gaps"
+
+# Layers: signals on Metal1 to Metal5 and nothing on TopMetal2; the supply pins on TopMetal1
+set top_signal [[$tech findLayer [lindex [split [setting SIGNAL_LAYERS] -] 1]] getRoutingLevel]
+set problems {}
+foreach term [$block getBTerms] {
+    foreach bpin [$term getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$term getSigType] in {POWER GROUND}} {
+                if {[$layer getName] ne "TopMetal1"} {
+                    lappend problems "supply pin [$term getName] on [$layer getName]"
+                }
+            } elseif {[$layer getRoutingLevel] > $top_signal} {
+                lappend problems "pin [$term getName] on [$layer getName]"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                set layer [$box getTechLayer]
+                if {$layer ne "NULL" && [$layer getName] eq "TopMetal2"} {
+                    lappend problems "[$net getName] has a wire on TopMetal2"
+                }
+            }
+        }
+    } elseif {[$net getWire] ne "NULL"} {
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin [$net getWire]
+        set shape [odb::dbShape]
+        while {[$shapes next $shape]} {
+            set layer [$shape getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
+                lappend problems "[$net getName] is routed on [$layer getName]"
+                break
+            }
+        }
+    }
+}
+foreach supply {VDD VSS} {
+    set net [$block findNet $supply]
+    set top_pins 0
+    if {$net ne "NULL"} {
+        foreach term [$net getBTerms] {
+            foreach bpin [$term getBPins] {
+                foreach box [$bpin getBoxes] {
+                    incr top_pins [expr {[[$box getTechLayer] getName] eq "TopMetal1"}]
+                }
+            }
+        }
+    }
+    if {!$top_pins} {
+        lappend problems "$supply has no pin on TopMetal1"
+    }
+}
+result layers $problems "signals up to [lindex [split [setting SIGNAL_LAYERS] -] 1], supply pins on TopMetal1, nothing on TopMetal2"
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]
