@@ -7,7 +7,8 @@ configuration ring and its frames, the register and memory maps, the memory
 entry formats, the outcome wherever two requests meet on one resource, and
 what each reset does. The arithmetic is given in the arithmetic section of the
 specification, and the block's structure in the plan. All figures are for
-``LANES`` = 2 unless a formula is given.
+``LANES`` = 1, the value that the first synthesis set, unless a formula is
+given.
 
 Ports
 -----
@@ -200,9 +201,9 @@ latency counts from the rising edge that samples ``sol_in_valid[k]`` to the
 rising edge after which ``sol_out_valid[k]`` shows the word, so a word
 sampled at edge n is shown from edge n + 27 to edge n + 28. The
 specification's bound is 36 cycles. A full step of 48 poles sent at one word
-per lane per cycle takes 24 cycles to send, and its last current leaves 50
-cycles after its first word is sampled (48 / ``LANES`` + 26 counted as the
-edges from the first sample to the last output).
+per lane per cycle takes 48 / ``LANES`` cycles to send, and its last current
+is shown 48 / ``LANES`` + 26 edges after its first word is sampled, 74 at one
+lane.
 
 The current is computed from the pole's state as it stands when the word
 reaches the pole-state read, one cycle after sampling, as
@@ -325,7 +326,9 @@ breaker is closed.
 
 A rising edge of ``amp_trip[b]`` or a trip action of the event list is a
 trip. A rising edge of ``amp_close[b]`` or a close action is a close. The
-inputs are levels, so a held input gives one command. A trip and a close of
+inputs are levels, so a held input gives one command. Their pin registers
+are cleared by the core reset, so an input that is high when the reset ends
+gives one command. A trip and a close of
 one breaker in the same cycle are taken as a trip alone. The close is
 dropped, logged with the trip in the same contact entry, and counted in
 ``CONFLICT_COUNT``. Any number of breakers may trip and close in one cycle.
@@ -358,8 +361,9 @@ Timers count strobes. At each strobe a running timer is compared with 0 and
 then decremented, so a delay of d steps acts at the (d + 1)-th strobe after
 the command. For a strobe sampled at edge s the breaker state changes at edge
 s + 3 and the poles' states at edge s + 4. A command acts on the breaker
-state at the edge after the cycle in which it is seen. A command that acts at
-the same edge as a strobe is counted from the next strobe. Every trip and close is logged, whether or not it changes the state.
+state at the edge after the cycle in which it is seen. At an edge where both act, the strobe
+acts first and the command then acts on the resulting state, so a command
+that acts at the same edge as a strobe is counted from the next strobe. Every trip and close is logged, whether or not it changes the state.
 
 The event list holds 256 entries of 64 bits.
 
@@ -445,23 +449,33 @@ is offered with ``amp_pb_valid`` high and taken at a rising edge where
 on the port unchanged until it is taken.
 
 Each word's sample goes to the playback buffer of its step's parity, at the
-pole's address. A step's buffer is handed to the streamer 72 cycles after the
-next strobe, with ``PB_SELECT`` as it stands then. A selected pole with no
-word in that step is sent as {0x7FC00000, 0x7FC00000}.
+pole's address. Step N's buffer is handed to the streamer at the edge 72
+cycles after edge s + 3 of the strobe that ends step N, with ``PB_SELECT`` as
+it stands in the cycle before. A selected pole with no word in that step is
+sent as {0x7FC00000, 0x7FC00000}. A buffer is being read from its handover
+edge to the edge at which its last sample is taken. With ready held high, a
+full selection of 48 poles takes 53 cycles from the handover to its last
+sample.
 
-Steps are dropped whole, never in part. A step is dropped when the streamer
-is still sending an earlier step at its handover, or at its first strobe
-(its buffer is then still being read). A dropped step counts once in
-``PB_DROPPED``. A sample that is written while its buffer is being read is
-dropped and counted in ``PB_LATE``.
+Steps are dropped whole, never in part. Step N is dropped when its buffer is
+still being read in the cycle that ends with edge s + 3 of its own first
+strobe, or when the streamer is still reading an earlier step in the cycle
+that ends with its handover edge. A dropped step counts once in
+``PB_DROPPED`` and is never handed over. A sample that is written while its
+buffer is being read, including every sample of a step dropped at its first
+strobe, is dropped and counted in ``PB_LATE``. So is a sample that finds its
+lane's 16-entry sample queue full. With an empty selection nothing is sent
+and no step is dropped.
 
 Configuration ring
 ------------------
 
 The host reaches every register and memory over a daisy-chained byte ring.
-Every slave registers ``ring_din`` and ``ring_frame_in`` to ``ring_dout`` and
-``ring_frame_out`` once per ``ring_clk`` cycle, so the ring has one cycle of
-delay per slave, and changes bytes only where this page says so. A frame is
+Every slave has pin registers on ``ring_din``, ``ring_frame_in``,
+``ring_dout`` and ``ring_frame_out``. A byte sampled at edge t is shown on
+``ring_dout`` from edge t + 1, so the next slave samples it at edge t + 2.
+Bytes outside a frame pass unchanged, and a slave changes frame bytes only
+where this page says so. A frame is
 nine consecutive bytes with the frame marker high, B0 to B8. The host must
 leave the marker low for at least one cycle between frames. A marker that
 falls before B8 abandons the frame.
@@ -474,7 +488,8 @@ falls before B8 abandons the frame.
      - Changed by the target to
    * - B0
      - hop count; the slave that sees 0 is the target
-     - 0xFF (not a target downstream); other slaves forward B0 - 1
+     - B0 - 1 in every slave, so the target forwards 0xFF and no slave
+       downstream is a target
    * - B1
      - command: 0x00 status, 0x01 write, 0x02 read
      - unchanged
@@ -521,7 +536,14 @@ falls before B8 abandons the frame.
 
 A write or read starts only when B8 is reached, no access is in progress and
 the core is not in reset. A frame with any of these missing starts nothing.
-The host then sends status frames until ``DONE`` or ``REFUSED``. An access
+The status byte of a frame that started an access shows ``ACCEPTED`` with
+``DONE``, ``REFUSED`` and ``BAD_ADDRESS`` clear. The host then sends status
+frames until ``DONE`` or ``REFUSED``. A status frame never shows ``BUSY``.
+An unmapped address ends with ``DONE`` and ``BAD_ADDRESS`` and read data 0.
+A write to a read-only register is ignored and ends with ``DONE``. Bits of
+``STATUS`` and the counts are set one cycle after their event, and an event
+in the cycle of a clearing write is kept. A frame that a ring reset cuts is
+not passed on as a frame. An access
 crosses to the core through a four-phase request and acknowledge handshake,
 and takes between 3 and about 6 ring cycles plus the core's wait for its
 resource.

@@ -59,8 +59,9 @@ Units
      -
      - wrappers of the SRAM macro, the clock-gate cell and the synchronizers
 
-The sizing parameter ``LANES`` is 1 to 3 and is set from the first
-synthesis. Pole p is always processed by lane p mod ``LANES``, so each lane
+The sizing parameter ``LANES`` is 1 to 3. The first synthesis set it to 1,
+which gave 113,574 cells against the planned 105,000, where two lanes gave
+188,111 (see the run record of the first synthesis). Pole p is always processed by lane p mod ``LANES``, so each lane
 owns 48 / ``LANES`` poles and a full step issues in 48 / ``LANES`` cycles.
 
 Lane pipeline
@@ -68,7 +69,8 @@ Lane pipeline
 
 A lane never stalls. Each word entering it leaves as exactly one current
 word, 27 cycles after the edge that samples it, which leaves 9 cycles of the
-specification's 36 for timing closure.
+specification's 36 for timing closure. The table counts edges from the one
+that samples the word into the input pin register.
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +97,8 @@ specification's 36 for timing closure.
      - 3
      - 23
    * - transport to the lane's north pin gap
-     - 2
-     - 25
+     - 3
+     - 26
    * - output pin register
      - 1
      - 27
@@ -110,9 +112,11 @@ case, so the Mayr branch is delayed to match. The parameter word is read from
 the lane's two macros so that it lands two stages before its first use, and
 its 128 bits are not carried through the reciprocal chain.
 
-A full step at ``LANES`` = 2 sends 24 words a lane. Its last current leaves
-23 + 27 = 50 cycles after its first word is sampled, inside the
-specification's 48 / ``LANES`` + 35 = 59.
+A full step sends 48 / ``LANES`` words a lane. At ``LANES`` = 1 its last
+current leaves 47 + 27 = 74 cycles after its first word is sampled. The
+step limit is the formula 48 / ``LANES`` + 35, which is 83 at one lane, but
+the locked figure of 59 was set for two lanes and stays open until it is set
+anew.
 
 Memories
 --------
@@ -235,55 +239,63 @@ within the 3.55 ns left after its input delay.
 Area and outline
 ----------------
 
-The plan estimate is about 40,000 cells per lane and 25,000 for the rest. A
-lane of about 60 stages averaging 200 bits is about 12,000 flops, and at
-roughly 64 um\ :sup:`2` per scan flop the lanes' flops alone exceed 1.5
-mm\ :sup:`2`, so we expect more cell area than the requirements' 1.9
-mm\ :sup:`2`. The outline is set from the area that synthesis measures. With
-cells and macros over the core at 62% starting utilization and a 4:1 aspect,
-a core area A gives a width of 2 sqrt(A) and a height of sqrt(A) / 2. For 2.2
-mm\ :sup:`2` of cells and 0.84 mm\ :sup:`2` of macros that is about 4.9
-mm\ :sup:`2`, 4430 x 1107 um. The runs record the measured area and the
-outline that it gives, and the outline is fixed at RTL freeze.
+The outline is set from the area that synthesis measures, with every flop
+counted at the area of the scan flop that it becomes. With cells and macros
+over the core at 62% starting utilization and a 4:1 aspect, a core area A
+gives a width of 2 sqrt(A) and a height of sqrt(A) / 2.
+
+At ``LANES`` = 1 the first synthesis measured 1.81 mm\ :sup:`2` of cells with
+18,720 flops, and the seven memories take 0.65 mm\ :sup:`2`. The scan swap
+adds about 15 um\ :sup:`2` a flop, so the cells count as about 2.09
+mm\ :sup:`2`, and the core is about 4.42 mm\ :sup:`2`, or about 4200 x 1050
+um. The run records give the outline that each synthesis gives, and the
+outline is fixed at RTL freeze. The clock tree and timing repair usually add
+15 to 20% to the cell area, so we expect the routed design near 70%.
 
 Floorplan
 ---------
 
-The floorplan is drawn for ``LANES`` = 2. The parameter pairs sit along the
-north edge over their lanes, upright (R0) with their pins facing south toward
-the lane. The event, playback and history macros sit along the south edge,
-mirrored (MX) with their pins facing north. A control region at the west end
-holds the ring slave, the sequencer, the recorder and the streamer.
+The floorplan is drawn for ``LANES`` = 1 and its seven memories. The lane
+flows west to east, with a control region at the west end that holds the
+ring slave, the sequencer, the recorder, the streamer and the pole-state
+file.
 
 .. code-block:: text
 
-    north [ ctl | gap 0 | lane 0 A | lane 0 B | gap 1 | lane 1 A | lane 1 B ]
-          +--------+------------------------+------------------------+
-    west  | ring   | lane 0 slices ->       | lane 1 slices ->       |
-    ring  | seq    |                        |                        |
-    scan  | rec    |                        |                        |
-          | stream |                        |                        |
-          +--------+------------------------+------------------------+
-    south [ event | amp gap | playback 0 | playback 1 | contact history | arc history ]
+    north [ control | sol gap | param A | param B | clk gap |        | arc history ]
+          +---------+-------------------------------------------------------------+
+    west  | ring    | lane stages 1 -> 57                                         |
+    ring  | seq     |                                                             |
+    scan  | rec     |                                                             |
+          | state   |                                                             |
+    south [ event list | contact history | amp gap | playback 0 | playback 1 |     ]
 
-The solver pins of lane k enter through a gap of about 130 um at the lane's
-west end, and ``clk``, ``rst_n`` and ``sol_step`` use the gap of lane 1 near
-the middle. The port registers fill each gap and the rows just south of it.
-The ``amp_*`` pins use a gap of about 110 um next to the control region. The
-ring and scan pins are on the west edge.
+The north memories are upright (R0) with their pins facing south, and the
+south memories are mirrored (MX) with their pins facing north, so every
+memory faces the logic. The parameter pair sits over the lane columns where
+the parameter read lands (stages 19 to 21). The playback buffers sit under
+the columns where the sample leaves (stage 26), and the arc history at the
+east end, where the arc events leave. The event list and the contact history
+sit under the control region.
 
-Each lane flows west to east. Every lane pipeline register has a slice, one
-or two columns of flop sites, and its bits stand in bit order from north to
+The solver pins enter through a gap of about 130 um at the lane's west end,
+together with ``sol_step``, and the port registers fill the gap and the rows
+just south of it. ``clk`` and ``rst_n`` enter at a gap near the middle of the
+north edge. The ``amp_*`` pins use a gap of about 110 um next to the control
+region on the south edge, and the ring and scan pins are on the west edge.
+
+Every lane pipeline register has a slice, a column of flop sites at its
+stage's place along the lane, and its bits stand in bit order from north to
 south, so a bit keeps its row from stage to stage. The slice placement script
 places them and the logic is placed around them. Every bit must stay within
-two rows of its site on the routed database. The current travels back to the
-lane's pin gap in the two transport stages.
+two rows of its site on the routed database. The current travels back west to
+the pin gap in the three transport stages.
 
-The step strobe is registered at its pin and reaches the sequencer and every
-lane through a two-level register tree. ``clk`` enters at the middle of the
-north edge and drives a trunk along the long axis, with leaf clusters of at
-most 8 sinks because of the kit's fanout limit of 8. ``ring_clk`` enters on
-the west edge and reaches only the ring slave.
+The step strobe is registered at its pin and reaches the sequencer and the
+streamer through a two-level register tree. ``clk`` drives a trunk along the
+long axis, with leaf clusters of at most 8 sinks because of the kit's fanout
+limit of 8. ``ring_clk`` enters on the west edge and reaches only the ring
+slave.
 
 Power grid
 ----------

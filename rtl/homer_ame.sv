@@ -1,6 +1,6 @@
 // HOMER-AME top: port registers, step strobe tree, lanes and control units
 module homer_ame #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic                clk,
   input  logic                rst_n,
