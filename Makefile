@@ -9,10 +9,10 @@ include tools/tools.mk
 RESULTS = build/$(DESIGN)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-export DESIGN LANES THREADS RESULTS RTL_FILES SDC_FUNC SDC_SHIFT PLACE_UTILIZATION_MAX
+export DESIGN LANES THREADS RESULTS RTL_FILES SDC_FUNC SDC_SHIFT PLACE_UTILIZATION_MAX PICTURE_WIDTH
 export $(FLOW_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS)
 
-.PHONY: synth floorplan scan pdn place check-floorplan clean FORCE
+.PHONY: synth floorplan scan pdn place check-floorplan picture clean FORCE
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -62,6 +62,13 @@ $(RESULTS)/5_place.sum: $(RESULTS)/4_pdn.odb FORCE
 
 $(RESULTS)/5_place.odb: $(RESULTS)/5_place.sum
 	$(PLACE_RUN) -log $(RESULTS)/5_place.log flow/place.tcl > /dev/null
+
+# Picture of the placed layout, drawn by OpenROAD, which can read the DEF but not the placer's database
+picture: doc/layout_placed.png
+
+doc/layout_placed.png: $(RESULTS)/5_place.odb flow/picture.tcl
+	PICTURE_DEF=$(RESULTS)/5_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(RESULTS)/picture.log 2>&1
 
 # Floorplan targets on the placed design
 check-floorplan: $(RESULTS)/5_place.odb

@@ -20,11 +20,16 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # Outline
-# Cells and SRAMs at CORE_UTILIZATION over the core, CORE_ASPECT wide, until CORE_SIZE freezes it.
+# Cells and SRAMs at CORE_UTILIZATION over the core, CORE_ASPECT wide, until CORE_SIZE freezes it. Each flop counts at
+# the area of the scan flop that replaces it in the next stage.
+set scan_twin $::env(SCAN_TWINS)
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[dict exists $scan_twin [$master getName]]} {
+        set master [[ord::get_db] findMaster [dict get $scan_twin [$master getName]]]
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -41,8 +46,8 @@ if {$::env(CORE_SIZE) eq ""} {
 }
 set core_height [expr {round($height / $row_height) * $row_height}]
 set core_width [expr {round($width / $site_width) * $site_width}]
-puts [format "core %.2f x %.2f um, cells %.0f um2, SRAMs %.0f um2, utilization %.1f%%" $core_width $core_height \
-    $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "core %.2f x %.2f um, cells with scan flops %.0f um2, SRAMs %.0f um2, utilization %.1f%%" $core_width \
+    $core_height $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # A margin between core and die keeps the pins off the outer rails, whose via stacks rise under the TopMetal1 straps.
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
@@ -79,41 +84,66 @@ proc on_site {x} {
     expr {floor($x / $::site_width + 1e-6) * $::site_width}
 }
 
+if {$::env(LANES) != 1} {
+    error "the floorplan is drawn for one lane, and LANES is $::env(LANES)"
+}
 set sram_master [[ord::get_db] findMaster $::env(SRAM)]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 set spacing $::env(MACRO_SPACING)
+set core_west $margin_x
+set core_east [expr {$margin_x + $core_width}]
 
-# North row, from the east edge: lane k's pair A and B with its pin gap at the west end, pins facing south
+# The control region at the west end is as wide as the event list and the contact history beneath it. The lane
+# fills the rest, and its stage s stands at (s - 0.5) / LANE_STAGES of its length.
+set lane_west [on_site [expr {$core_west + 2 * $sram_width + $spacing}]]
+set lane_length [expr {$core_east - $lane_west}]
+proc stage_x {stage} {
+    expr {$::lane_west + $::lane_length * ($stage - 0.5) / $::env(LANE_STAGES)}
+}
+proc stage_at {x} {
+    expr {($x - $::lane_west) / $::lane_length * $::env(LANE_STAGES) + 0.5}
+}
+
+# South row, pins facing north: the control SRAMs, the amplifier pin gap, and the playback pair under its stage
+set south_y $margin_y
+set contact_x [on_site [expr {$core_west + $sram_width + $spacing}]]
+place_macro -macro_name [find_sram {u_fault_sequencer u_event_list u_macro}] -location "$core_west $south_y" -orientation MX -exact
+place_macro -macro_name [find_sram {u_history_recorder u_history_contact u_macro}] -location "$contact_x $south_y" -orientation MX -exact
+set amplifier_gap [list $lane_west [expr {$lane_west + $::env(SOUTH_PIN_GAP)}]]
+
+set playback_width [expr {2 * $sram_width + $spacing}]
+set playback_x [expr {max([stage_x $::env(PLAYBACK_STAGE)] - $playback_width / 2, [lindex $amplifier_gap 1] + $spacing)}]
+set playback_x [on_site $playback_x]
+if {$playback_x + $playback_width > $core_east} {
+    error "the playback pair ends [expr {$playback_x + $playback_width - $core_east}] um beyond the core"
+}
+set second_x [on_site [expr {$playback_x + $sram_width + $spacing}]]
+place_macro -macro_name [find_sram {u_playback_streamer u_playback_0 u_macro}] -location "$playback_x $south_y" -orientation MX -exact
+place_macro -macro_name [find_sram {u_playback_streamer u_playback_1 u_macro}] -location "$second_x $south_y" -orientation MX -exact
+
+# North row, pins facing south: the solver pin gap at the lane's west end, the parameter pair over its stage with the
+# clock pin gap between its halves, and the arc history at the east end, where the arc events leave the lane
 set north_y [expr {$margin_y + $core_height - $sram_height}]
-set east [expr {$margin_x + $core_width}]
-for {set lane [expr {$::env(LANES) - 1}]} {$lane >= 0} {incr lane -1} {
-    set param_b_x [on_site [expr {$east - $sram_width}]]
-    set param_a_x [on_site [expr {$param_b_x - $spacing - $sram_width}]]
-    place_macro -macro_name [find_sram [list lane $lane u_arc_lane u_param_b u_macro]] -location "$param_b_x $north_y" -orientation R0 -exact
-    place_macro -macro_name [find_sram [list lane $lane u_arc_lane u_param_a u_macro]] -location "$param_a_x $north_y" -orientation R0 -exact
-    set lane_gap($lane) [list [expr {$param_a_x - $::env(NORTH_PIN_GAP)}] $param_a_x]
-    set east [lindex $lane_gap($lane) 0]
-}
-set control_width [expr {$east - $margin_x}]
-if {$control_width < $::env(NORTH_PIN_GAP)} {
-    error "the north row leaves the control region $control_width um"
-}
-puts [format "control region %.1f um wide, lane 0 pin gap from %.1f um" $control_width $east]
+set solver_gap [list $lane_west [expr {$lane_west + $::env(NORTH_PIN_GAP)}]]
 
-# South row, from the west edge: event list, amplifier pin gap, playback and history, pins facing north
-set x $margin_x
-place_macro -macro_name [find_sram {u_fault_sequencer u_event_list u_macro}] -location "$x $margin_y" -orientation MX -exact
-set amplifier_gap [list [expr {$x + $sram_width}] [on_site [expr {$x + $sram_width + $::env(SOUTH_PIN_GAP)}]]]
-set x [lindex $amplifier_gap 1]
-foreach parts {{u_playback_streamer u_playback_0} {u_playback_streamer u_playback_1}
-               {u_history_recorder u_history_contact} {u_history_recorder u_history_arc}} {
-    place_macro -macro_name [find_sram [concat $parts u_macro]] -location "$x $margin_y" -orientation MX -exact
-    set x [on_site [expr {$x + $sram_width + $spacing}]]
+set param_width [expr {2 * $sram_width + $::env(CLOCK_PIN_GAP)}]
+set param_x [on_site [expr {max([stage_x $::env(PARAM_STAGE)] - $param_width / 2, [lindex $solver_gap 1] + $spacing)}]]
+set second_x [on_site [expr {$param_x + $sram_width + $::env(CLOCK_PIN_GAP)}]]
+set clock_gap [list [expr {$param_x + $sram_width}] $second_x]
+set arc_x [on_site [expr {$core_east - $sram_width}]]
+if {$second_x + $sram_width + $spacing > $arc_x} {
+    error "the parameter pair overlaps the arc history by [expr {$second_x + $sram_width + $spacing - $arc_x}] um"
 }
-if {$x - $spacing > $margin_x + $core_width} {
-    error "the south row needs [expr {$x - $spacing - $margin_x}] um of $core_width"
-}
+place_macro -macro_name [find_sram {lane 0 u_arc_lane u_param_a u_macro}] -location "$param_x $north_y" -orientation R0 -exact
+place_macro -macro_name [find_sram {lane 0 u_arc_lane u_param_b u_macro}] -location "$second_x $north_y" -orientation R0 -exact
+place_macro -macro_name [find_sram {u_history_recorder u_history_arc u_macro}] -location "$arc_x $north_y" -orientation R0 -exact
+
+set param_stage [stage_at [expr {$param_x + $param_width / 2}]]
+set playback_stage [stage_at [expr {$playback_x + $playback_width / 2}]]
+puts [format "control region %.1f um wide, lane %.1f um long, parameter pair centred over stage %.1f, playback pair over %.1f" \
+    [expr {$lane_west - $core_west}] $lane_length $param_stage $playback_stage]
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus LOCKED
@@ -122,6 +152,12 @@ foreach inst [$block getInsts] {
 
 # Rows, with the halo kept free of cells
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+puts [format "rows %.0f um2 clear of the halos, %.1f%% of them taken by the cells" $row_area [expr {100.0 * $cell_area / $row_area}]]
 
 # Pins
 # A row of pins centred between x or y from and to, in the order given.
@@ -145,7 +181,7 @@ proc place_pin_row {names edge layer pitch from to} {
     }
 }
 
-# Scalar ports in the order given, and bits first to first + count - 1 of a bus, by port query
+# Scalar ports in the order given, by port query
 proc port_names {args} {
     lmap name $args {get_name [get_ports $name]}
 }
@@ -158,27 +194,18 @@ proc bus_bits {bus first count} {
     return $names
 }
 
-# North: each lane's solver stream in its gap; clock, reset and step strobe first in lane 1's gap, nearest the middle
+# North: the solver stream and step strobe in the lane's gap, clock and reset between the parameter SRAMs
 set north_layer $::env(NORTH_SOUTH_PIN_LAYER)
 set north_pitch $::env(NORTH_SOUTH_PIN_PITCH)
 set pin_margin 5.0
-for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
-    set names {}
-    if {$lane == 1} {
-        set names [port_names clk rst_n sol_step]
-    }
-    lappend names {*}[bus_bits sol_in_valid $lane 1]
-    lappend names {*}[bus_bits sol_in_pole [expr {6 * $lane}] 6]
-    lappend names {*}[bus_bits sol_in_volt [expr {32 * $lane}] 32]
-    lappend names {*}[bus_bits sol_in_res [expr {32 * $lane}] 32]
-    lappend names {*}[bus_bits sol_out_valid $lane 1]
-    lappend names {*}[bus_bits sol_out_pole [expr {6 * $lane}] 6]
-    lappend names {*}[bus_bits sol_out_cur [expr {32 * $lane}] 32]
-    lassign $lane_gap($lane) from to
-    place_pin_row $names north $north_layer $north_pitch [expr {$from + $pin_margin}] [expr {$to - $pin_margin}]
-}
+set names [concat [port_names sol_step] [bus_bits sol_in_valid 0 1] [bus_bits sol_in_pole 0 6] [bus_bits sol_in_volt 0 32] \
+    [bus_bits sol_in_res 0 32] [bus_bits sol_out_valid 0 1] [bus_bits sol_out_pole 0 6] [bus_bits sol_out_cur 0 32]]
+lassign $solver_gap from to
+place_pin_row $names north $north_layer $north_pitch [expr {$from + $pin_margin}] [expr {$to - $pin_margin}]
+lassign $clock_gap from to
+place_pin_row [port_names clk rst_n] north $north_layer $north_pitch [expr {$from + $pin_margin}] [expr {$to - $pin_margin}]
 
-# South: amplifier interface in the gap beside the event list
+# South: amplifier interface in the gap beside the control SRAMs
 set names [concat [bus_bits amp_trip 0 16] [bus_bits amp_close 0 16] [port_names amp_pb_ready amp_pb_valid] \
     [bus_bits amp_pb_data 0 64]]
 lassign $amplifier_gap from to

@@ -1,8 +1,11 @@
-# Placement: global placement, scan stitching by place, detailed placement
+# Placement: slices, global placement, scan stitching, electrical repair, detailed placement and timing
 set results $::env(RESULTS)
 read_db $results/4_pdn.odb
-read_liberty $::env(CELL_SLOW_LIB)
-read_liberty $::env(SRAM_SLOW_LIB)
+define_corners slow fast
+read_liberty -corner slow $::env(CELL_SLOW_LIB)
+read_liberty -corner slow $::env(SRAM_SLOW_LIB)
+read_liberty -corner fast $::env(CELL_FAST_LIB)
+read_liberty -corner fast $::env(SRAM_FAST_LIB)
 read_sdc $::env(SDC_FUNC)
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal5
@@ -14,10 +17,17 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Lane bit slices, fixed ahead of the logic
+# Landing flops and lane bit slices, fixed ahead of the logic
 if {$::env(SLICE_PLACEMENT)} {
     source flow/slices.tcl
 }
+
+# The SRAM's Liberty limits its outputs to 6.4e-14 pF, which no load meets (64 fF written in farads). Their nets are
+# kept from buffering until the repairs are done, since a buffer there would sit in the read path ahead of the landing
+# flop at the pin.
+set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::env(SRAM)"] -filter "direction == output"]
+set sram_outputs [get_nets -of_objects $sram_pins]
+set_dont_touch $sram_outputs
 
 # Global placement
 set options [list -density $::env(PLACE_DENSITY) -routability_driven]
@@ -28,6 +38,15 @@ global_placement {*}$options
 
 # Scan chains, once the flops have places
 source flow/scan_stitch.tcl
+
+# Electrical repair
+# scan_en is held at 0 for functional timing, and a net under case analysis keeps all its loads in repair, so the hold
+# is lifted while its buffer tree is built.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+unset_dont_touch $sram_outputs
 
 # Detailed placement
 detailed_placement
@@ -46,6 +65,19 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts [format "placed: %d instances, utilization %.1f%% of %.0f um2" [llength [$block getInsts]] [expr {100.0 * $used / $core_area}] $core_area]
 report_design_area
+
+# Timing on wires estimated from the placement: worst slacks over both corners, setup paths at the slow corner and
+# hold paths at the fast one
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 3 > $results/5_place_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 3 > $results/5_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/5_place_electrical.rpt
 
 write_def $results/5_place.def
 write_db $results/5_place.odb

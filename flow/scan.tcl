@@ -4,12 +4,7 @@ read_db $results/2_floorplan.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set scan_twin {
-    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-}
+set scan_twin $::env(SCAN_TWINS)
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # The swap keeps the name and every connection, so the database gets a new instance of the scan master.

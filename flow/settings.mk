@@ -2,7 +2,7 @@
 
 # Whole flow
 DESIGN = homer_ame
-LANES = 2
+LANES = 1
 THREADS = 8
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
@@ -25,6 +25,7 @@ SYNTH_SETTINGS = DONT_USE
 
 # Floorplan
 # The outline comes from CORE_UTILIZATION of the synthesized cells and the SRAMs until CORE_SIZE freezes it ("W H" in um).
+# Flops count at the area of their scan twins.
 CORE_UTILIZATION = 62
 CORE_ASPECT = 4
 CORE_SIZE =
@@ -32,20 +33,31 @@ CORE_MARGIN = 2.4
 SITE = CoreSite
 MACRO_HALO = 10
 MACRO_SPACING = 10
+# Lane columns: stage s of LANE_STAGES stands at (s - 0.5) / LANE_STAGES of the lane's length. The parameter pair is
+# centred over the stage between its read and its landing, the playback pair over the stage that sends the sample.
+LANE_STAGES = 57
+PARAM_STAGE = 20
+PLAYBACK_STAGE = 26
 NORTH_PIN_GAP = 130
 SOUTH_PIN_GAP = 110
+# clk and rst_n come in between the two parameter SRAMs; a gap of twice the halo leaves no rows there.
+CLOCK_PIN_GAP = 20
 NORTH_SOUTH_PIN_LAYER = Metal4
 WEST_PIN_LAYER = Metal3
 NORTH_SOUTH_PIN_PITCH = 0.96
 WEST_PIN_PITCH = 2.52
-FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_SIZE CORE_MARGIN SITE MACRO_HALO MACRO_SPACING NORTH_PIN_GAP SOUTH_PIN_GAP \
-    NORTH_SOUTH_PIN_LAYER WEST_PIN_LAYER NORTH_SOUTH_PIN_PITCH WEST_PIN_PITCH
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_SIZE CORE_MARGIN SITE MACRO_HALO MACRO_SPACING LANE_STAGES \
+    PARAM_STAGE PLAYBACK_STAGE NORTH_PIN_GAP SOUTH_PIN_GAP CLOCK_PIN_GAP NORTH_SOUTH_PIN_LAYER WEST_PIN_LAYER \
+    NORTH_SOUTH_PIN_PITCH WEST_PIN_PITCH SCAN_TWINS
 
 # Scan
+# Each plain flop that synthesis may use and the scan flop that replaces it
+SCAN_TWINS = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 \
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 SCAN_CHAINS = 16
 # Asynchronous input pins: a flop that samples one is a synchronizer's first stage, where no chain may end
 SCAN_ASYNC_INPUTS = rst_n ring_rst_n
-SCAN_SETTINGS = SCAN_CHAINS SCAN_ASYNC_INPUTS
+SCAN_SETTINGS = SCAN_TWINS SCAN_CHAINS SCAN_ASYNC_INPUTS
 
 # Power grid
 # TopMetal1 pairs sit at the chip's TopMetal2 pitch, so that every chip strap crosses a block strap of its net.
@@ -70,8 +82,12 @@ PLACE_DENSITY = 0.70
 # Cells and SRAMs over the core after placement, held by tests/check_floorplan.tcl
 PLACE_UTILIZATION_MAX = 70
 PLACE_TIMING_DRIVEN = 1
-# Lane pipeline registers go to bit slices once the lane RTL is in; their names begin laneN_ or stageN_
-SLICE_PLACEMENT = 0
+# Lane pipeline registers go to bit slices, and each SRAM output to a landing flop at its pin. Slice registers are
+# named laneN_ or stageN_.
+SLICE_PLACEMENT = 1
 SLICE_REGISTERS = ^(lane|stage)[0-9]+_
 PLACE_SETTINGS = SIGNAL_LAYERS LAYER_ADJUSTMENTS PLACE_DENSITY PLACE_TIMING_DRIVEN SLICE_PLACEMENT SLICE_REGISTERS \
-    SRAM MACRO_HALO NORTH_PIN_GAP
+    SRAM MACRO_HALO LANE_STAGES
+
+# Pictures
+PICTURE_WIDTH = 1600

@@ -81,15 +81,16 @@ if {abs($aspect / [setting CORE_ASPECT] - 1.0) > 0.01} {
 }
 result outline $problems [format "core %s x %s um, %.3f:1" [um [$core dx]] [um [$core dy]] $aspect]
 
-# SRAMs: nine, inside the core, north row R0 (pins south) for the parameter pairs, south row MX (pins north) for the rest
+# SRAMs: seven, inside the core, the parameter pair and the arc history north in R0 (pins south), the rest south in MX
+# (pins north)
 set problems {}
-if {[llength $srams] != 9} {
+if {[llength $srams] != 2 * [setting LANES] + 5} {
     lappend problems "[llength $srams] SRAMs"
 }
 foreach inst $srams {
     set name [string map {\\ {}} [$inst getName]]
     set box [$inst getBBox]
-    if {[string match *u_param_* $name]} {
+    if {[string match *u_param_* $name] || [string match *u_history_arc* $name]} {
         set row north
         set orient R0
         set on_edge [expr {[$box yMax] == [$core yMax]}]
@@ -108,7 +109,46 @@ foreach inst $srams {
         lappend problems "$name is outside the core"
     }
 }
-result sram_rows $problems "[llength $srams] SRAMs, parameter pairs north in R0, the rest south in MX"
+result sram_rows $problems "[llength $srams] SRAMs, parameter pair and arc history north in R0, the rest south in MX"
+
+# SRAM places along the lane: the event list and the contact history under the control region at the west end, the
+# arc history at the east end, and the parameter and playback pairs centred over their stages. The lane runs from the
+# control region to the core's east edge, with stage s at (s - 0.5) / LANE_STAGES of its length.
+proc sram_box {part} {
+    foreach inst $::srams {
+        if {[string first $part [string map {\\ {}} [$inst getName]]] >= 0} {
+            return [$inst getBBox]
+        }
+    }
+    error "no SRAM $part"
+}
+proc stage_over {west east} {
+    set centre [expr {($west + $east) / 2.0}]
+    expr {($centre - $::lane_west) / ($::lane_east - $::lane_west) * [setting LANE_STAGES] + 0.5}
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set lane_west [[sram_box u_history_contact.] xMax]
+set lane_east [$core xMax]
+set problems {}
+if {[[sram_box u_event_list.] xMin] != [$core xMin]} {
+    lappend problems "the event list is off the west edge"
+}
+if {[[sram_box u_history_contact.] xMin] > [[sram_box u_event_list.] xMax] + round([setting MACRO_SPACING] * $dbu) + $site_width} {
+    lappend problems "the contact history is not beside the event list"
+}
+if {[[sram_box u_history_arc.] xMax] < [$core xMax] - $site_width} {
+    lappend problems "the arc history is off the east edge"
+}
+set param_stage [stage_over [[sram_box u_param_a.] xMin] [[sram_box u_param_b.] xMax]]
+if {abs($param_stage - [setting PARAM_STAGE]) > 1.0} {
+    lappend problems [format "the parameter pair is over stage %.1f, not %s" $param_stage [setting PARAM_STAGE]]
+}
+set playback_stage [stage_over [[sram_box u_playback_0.] xMin] [[sram_box u_playback_1.] xMax]]
+if {abs($playback_stage - [setting PLAYBACK_STAGE]) > 1.0} {
+    lappend problems [format "the playback pair is over stage %.1f, not %s" $playback_stage [setting PLAYBACK_STAGE]]
+}
+result sram_places $problems [format "control SRAMs at the west end, arc history at the east end, parameter pair over\
+    stage %.1f and playback pair over stage %.1f" $param_stage $playback_stage]
 
 # Keep-outs: no cell within the halo of an SRAM
 set halo [expr {round([setting MACRO_HALO] * $dbu)}]
@@ -129,21 +169,11 @@ foreach inst [$block getInsts] {
 }
 result keep_outs $problems "$cells cells clear of the SRAMs by [setting MACRO_HALO] um"
 
-# Pins: each interface on its edge, the solver pins of lane k in lane k's gap and the amplifier pins in theirs
-proc sram_box {part} {
-    foreach inst $::srams {
-        if {[string first $part [string map {\\ {}} [$inst getName]]] >= 0} {
-            return [$inst getBBox]
-        }
-    }
-    error "no SRAM $part"
-}
-set north_gap [expr {round([setting NORTH_PIN_GAP] * $dbu)}]
-for {set lane 0} {$lane < [setting LANES]} {incr lane} {
-    set west [[sram_box "lane\[$lane\].u_arc_lane.u_param_a."] xMin]
-    set gap($lane) [list [expr {$west - $north_gap}] $west]
-}
-set amplifier_gap [list [[sram_box u_event_list] xMax] [[sram_box u_playback_0] xMin]]
+# Pins: each interface on its edge, the solver pins and step strobe in the gap at the lane's west end, clock and reset
+# between the parameter SRAMs, and the amplifier pins in the gap beside the control SRAMs
+set solver_gap [list $lane_west [expr {$lane_west + round([setting NORTH_PIN_GAP] * $dbu)}]]
+set clock_gap [list [[sram_box u_param_a.] xMax] [[sram_box u_param_b.] xMin]]
+set amplifier_gap [list $lane_west [expr {$lane_west + round([setting SOUTH_PIN_GAP] * $dbu)}]]
 proc edge_of {box} {
     set die $::die
     if {[$box yMax] == [$die yMax]} { return north }
@@ -166,24 +196,18 @@ foreach term [$block getBTerms] {
     set box [lindex [[lindex $bpins 0] getBoxes] 0]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set edge [edge_of $box]
-    set lane -1
-    if {[regexp {^sol_(in|out)_(valid|volt|res|pole|cur)\[(\d+)\]$} $name -> way word bit]} {
-        set width [dict get {valid 1 volt 32 res 32 cur 32 pole 6} $word]
-        set lane [expr {$bit / $width}]
-    }
+    set gap {}
     switch -glob $name {
-        sol_step - clk - rst_n { set wanted north; set lane 1 }
-        sol_* { set wanted north }
-        amp_* { set wanted south }
+        clk - rst_n { set wanted north; set gap clock }
+        sol_* { set wanted north; set gap solver }
+        amp_* { set wanted south; set gap amplifier }
         ring_* - scan_* { set wanted west }
         default { set wanted none }
     }
     if {$edge ne $wanted} {
         lappend problems "$name on the $edge edge, not $wanted"
-    } elseif {$lane >= 0 && ($x < [lindex $gap($lane) 0] || $x > [lindex $gap($lane) 1])} {
-        lappend problems "$name at x [um $x] outside lane $lane's gap"
-    } elseif {$wanted eq "south" && ($x < [lindex $amplifier_gap 0] || $x > [lindex $amplifier_gap 1])} {
-        lappend problems "$name at x [um $x] outside the amplifier gap"
+    } elseif {$gap ne "" && ($x < [lindex [set ${gap}_gap] 0] || $x > [lindex [set ${gap}_gap] 1])} {
+        lappend problems "$name at x [um $x] outside the $gap gap"
     }
 }
 result pin_sides $problems "$pins signal pins on their edges and in their gaps"
