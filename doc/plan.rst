@@ -262,7 +262,7 @@ file.
 
 .. code-block:: text
 
-    north [ control | sol gap | param A | param B | clk gap |        | arc history ]
+    north [ control | sol gap | param A | clk | param B |          | arc history ]
           +---------+-------------------------------------------------------------+
     west  | ring    | lane stages 1 -> 57                                         |
     ring  | seq     |                                                             |
@@ -280,8 +280,9 @@ sit under the control region.
 
 The solver pins enter through a gap of about 130 um at the lane's west end,
 together with ``sol_step``, and the port registers fill the gap and the rows
-just south of it. ``clk`` and ``rst_n`` enter at a gap near the middle of the
-north edge. The ``amp_*`` pins use a gap of about 110 um next to the control
+just south of it. ``clk`` and ``rst_n`` enter through a 20 um gap
+between the two parameter memories, about 400 um east of the middle of the
+north edge, since the middle itself falls on parameter memory A. The ``amp_*`` pins use a gap of about 110 um next to the control
 region on the south edge, and the ring and scan pins are on the west edge.
 
 Every lane pipeline register has a slice, a column of flop sites at its
