@@ -12,7 +12,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 export DESIGN LANES THREADS RESULTS RTL_FILES SDC_FUNC SDC_SHIFT PLACE_UTILIZATION_MAX PICTURE_WIDTH
 export $(FLOW_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS)
 
-.PHONY: synth floorplan scan pdn place check-floorplan picture clean FORCE
+.PHONY: synth floorplan scan pdn place check-floorplan picture clean FORCE \
+    ci model-test fpu-check reference-check bench early
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -73,6 +74,24 @@ doc/layout_placed.png: $(RESULTS)/5_place.odb flow/picture.tcl
 # Floorplan targets on the placed design
 check-floorplan: $(RESULTS)/5_place.odb
 	openroad -no_init -no_splash -threads $(THREADS) -exit tests/check_floorplan.tcl
+
+# Checks that CI runs, in this order
+ci: model-test fpu-check reference-check bench place check-floorplan early
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+fpu-check:
+	tests/fpu/run_fpu_check.sh
+
+reference-check:
+	tests/check_reference.sh
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
+
+early: $(RESULTS)/5_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/5_place.def --out build/signoff/early
 
 clean:
 	rm -rf $(RESULTS)

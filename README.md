@@ -1,0 +1,59 @@
+# HOMER-AME
+
+HOMER-AME is the breaker arc-model engine of a relay-test real-time simulator.
+Every 2 us step the network solver sends each breaker pole's Thevenin
+equivalent, and the block returns the pole's arc current 27 cycles later,
+then advances the pole's arc conductance by an exact Mayr or Cassie step. A
+fault sequencer opens and closes 16 three-phase breakers from a timed event
+list and the relay's trip and close inputs, a history recorder logs contact
+and arc events, a playback streamer sends chosen poles' voltage and current to
+the amplifier interface, and a configuration ring gives the host access to
+every register and memory.
+
+It is one flat block, `homer_ame`, on IHP SG13G2 at 155 MHz (6.45 ns) at the
+slow corner, with one arc lane (`LANES` = 1), 113,574 synthesized cells and
+seven 256x64 SRAMs in a 4:1 outline.
+
+![Placed layout](doc/layout_placed.png)
+
+## Status
+
+The design is not signed off. It is placed at full size on its floorplan.
+Clock tree, routing, GDS and a whole sign-off run are the next work.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner | 6.45 ns | PLACE_WNS | placement, run p1 |
+| Latency, Thevenin word to current | at most 36 cycles | BENCH_LAT | bench workload |
+| Full 48-pole step, first word to last current | at most 59 cycles (locked for two lanes) | BENCH_STEP, open | bench workload |
+| Synthesized cells | about 105,000, at most 210,000 | 113,574 | first synthesis |
+| Starting utilization | 62% | PLACE_UTIL0 | floorplan, run p1 |
+| Static IR drop | 3% per rail | not measured yet | |
+| Setup and hold at both corners after routing | no negative slack | not measured yet | |
+
+Open items stand in `signoff/pending` with their figures. The block is flat,
+so flat timing across a hierarchy does not apply.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with budgets, floorplan and clocking.
+- `doc/interface.rst`: ports, registers, ring frames, memory maps and every
+  outcome where requests meet.
+- `doc/arithmetic.rst`: the number formats and the bit-exact algorithms.
+- `doc/design_review.rst`: the review findings and the runs that cover them.
+- `runs/`: the run table and a record of each run that decided something.
+
+## Tools
+
+The project needs the `signoff` command, which is the project's sign-off, and
+the synthesis, place-and-route, simulation and equivalence tools named in
+`tools/README.rst`, with OpenROAD, Verilator and Python 3 with pytest. Only
+`SIGNOFF PASS` is signed off.
+
+## Use
+
+    make ci          # the test command: model, unit checks, bench, flow, early sign-off, floorplan check
+    make place       # synthesis to detailed placement in build/homer_ame
+    make picture     # doc/layout_placed.png from the placed design
+
+`.ci/run` installs pytest and runs `make ci`.
