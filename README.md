@@ -23,12 +23,13 @@ Clock tree, routing, GDS and a whole sign-off run are the next work.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 6.45 ns | PLACE_WNS | placement, run p1 |
+| Core clock, slow corner | 6.45 ns | setup slack +0.347 ns at placement, before clock tree and routing | run p1 (820cb2e) |
 | Latency, Thevenin word to current | at most 36 cycles | BENCH_LAT | bench workload |
 | Full 48-pole step, first word to last current | at most 59 cycles (locked for two lanes) | BENCH_STEP, open | bench workload |
-| Synthesized cells | about 105,000, at most 210,000 | 113,574 | first synthesis |
-| Starting utilization | 62% | PLACE_UTIL0 | floorplan, run p1 |
+| Synthesized cells | about 105,000, at most 210,000 | 113,574 | run s2 (5aaefea) |
+| Starting utilization | 62% | 61.9% at floorplan, 63.7% placed | run p1 (820cb2e) |
 | Static IR drop | 3% per rail | not measured yet | |
+| Hold, fast corner | no negative slack | -0.251 ns at SRAM inputs at placement, before hold repair | run p1 (820cb2e) |
 | Setup and hold at both corners after routing | no negative slack | not measured yet | |
 
 Open items stand in `signoff/pending` with their figures. The block is flat,
