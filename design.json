@@ -26,24 +26,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 6.45, "target_ns": 6.45},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 6.45,
+      "target_ns": 6.45
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "homer_ame_tb",
-    "files": ["tb/fp_reference_pkg.sv", "tb/homer_ame_bench_pkg.sv", "tb/homer_ame_tb.sv"],
+    "files": [
+      "tb/fp_reference_pkg.sv",
+      "tb/homer_ame_bench_pkg.sv",
+      "tb/homer_ame_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=breaker",
+      "+test=playback",
+      "+test=ring",
+      "+test=reset_core +seed=1",
+      "+test=reset_ring +seed=2",
+      "+test=reset_both +seed=3",
+      "+test=step_edges",
+      "+test=extinct",
+      "+test=inflight",
+      "+test=sequencer"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/homer_ame_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
