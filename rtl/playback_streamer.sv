@@ -143,12 +143,14 @@ module playback_streamer #(
   // late. A step is dropped at its first strobe when its buffer is then being
   // read, and at its handover when the streamer is still sending. Either way it
   // is never handed over, and its buffer's valid bits are cleared at the next
-  // strobe that finds the buffer free.
+  // strobe that finds the buffer free. Every sample of a step dropped at its
+  // first strobe is late, also those that arrive after the read has finished.
   logic        busy;
   logic        reading_buffer;
   logic [47:0] valid_even;
   logic [47:0] valid_odd;
   logic [1:0]  step_dropped;
+  logic [1:0]  strobe_dropped;
   logic        handover_armed;
   logic [6:0]  handover_countdown;
   logic        handover_parity;
@@ -172,7 +174,7 @@ module playback_streamer #(
   assign handover_drop = handover_due && !step_dropped[handover_parity] && busy;
   assign handover_go = handover_due && !step_dropped[handover_parity] && !busy;
 
-  assign merge_late = merge_valid && busy && reading_buffer == merge_parity;
+  assign merge_late = merge_valid && ((busy && reading_buffer == merge_parity) || strobe_dropped[merge_parity]);
   assign merge_store = merge_valid && !merge_late;
   assign merge_pole_bit = 48'd1 << merge_pole;
 
@@ -197,6 +199,7 @@ module playback_streamer #(
       busy <= 1'b0;
       reading_buffer <= 1'b0;
       step_dropped <= '0;
+      strobe_dropped <= '0;
       valid_even <= '0;
       valid_odd <= '0;
     end else begin
@@ -211,6 +214,7 @@ module playback_streamer #(
       end
       if (step_strobe) begin
         step_dropped[new_parity] <= strobe_drop;
+        strobe_dropped[new_parity] <= strobe_drop;
       end
       if (strobe_clear && !new_parity) begin
         valid_even <= '0;
