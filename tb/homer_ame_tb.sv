@@ -804,7 +804,7 @@ module homer_ame_tb;
     entry_step = entry[63:32];
     action = int'(entry[11:8]);
     target = int'(entry[5:0]);
-    if (action != 0 && 32'(step_count) < entry_step) begin
+    if (32'(step_count) < entry_step) begin
       seq_chain_break = 1'b1;
       seq_from_run = 1'b0;
       return;
@@ -3418,7 +3418,7 @@ module homer_ame_tb;
     write_event(7, 5, 2, 1);
     write_event(8, 5, 4, 3);
     write_event(9, 9, 1, 1);
-    write_event(10, 12, 0, 0);
+    write_event(10, 13, 0, 0);
 
     first = tick + 30;
     for (int step = 0; step <= 14; step++) begin
