@@ -24,17 +24,16 @@ Clock tree, routing, GDS and a whole sign-off run are the next work.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner | 6.45 ns | setup slack +0.347 ns at placement, before clock tree and routing | run p1 (820cb2e) |
-| Latency, Thevenin word to current | at most 36 cycles | 27 cycles in every bench run | bench, commit 06646b4 |
-| Full 48-pole step, first word to last current | at most 59 cycles (locked for two lanes) | 74 cycles at one lane, open | bench workload, commit 06646b4 |
+| Latency, Thevenin word to current | at most 36 cycles | 27 cycles in every bench run | bench, commit 7b82602 |
+| Full 48-pole step, first word to last current | at most 59 cycles (locked for two lanes) | 74 cycles at one lane, open | bench workload, commit 7b82602 |
 | Synthesized cells | about 105,000, at most 210,000 | 113,574 | run s2 (5aaefea) |
 | Starting utilization | 62% | 61.9% at floorplan, 63.7% placed | run p1 (820cb2e) |
 | Static IR drop | 3% per rail | not measured yet | |
 | Hold, fast corner | no negative slack | -0.251 ns at SRAM inputs at placement, before hold repair | run p1 (820cb2e) |
 | Setup and hold at both corners after routing | no negative slack | not measured yet | |
 
-Nine of the eleven bench runs pass. The playback run (late-sample count) and
-the sequencer run (end entry after a stop and resume) fail on RTL faults and
-stand in `signoff/pending`, with the step goal, whose locked figure was set
+All eleven bench runs pass on the RTL through sign-off's bench check. The
+step goal stands open in `signoff/pending`, since its locked figure was set
 for two lanes. The block is flat,
 so flat timing across a hierarchy does not apply.
 
