@@ -88,7 +88,7 @@ reference-check:
 	tests/check_reference.sh
 
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/bench
 
 early: $(RESULTS)/5_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/5_place.def --out build/signoff/early

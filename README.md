@@ -26,6 +26,7 @@ Clock tree, routing, GDS and a whole sign-off run are the next work.
 | Core clock, slow corner | 6.45 ns | setup slack +0.347 ns at placement, before clock tree and routing | run p1 (820cb2e) |
 | Latency, Thevenin word to current | at most 36 cycles | 27 cycles in every bench run | bench, commit 7b82602 |
 | Full 48-pole step, first word to last current | at most 59 cycles (locked for two lanes) | 74 cycles at one lane, open | bench workload, commit 7b82602 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 12 of 20, open | sign-off mutants, commit 7b82602 |
 | Synthesized cells | about 105,000, at most 210,000 | 113,574 | run s2 (5aaefea) |
 | Starting utilization | 62% | 61.9% at floorplan, 63.7% placed | run p1 (820cb2e) |
 | Static IR drop | 3% per rail | not measured yet | |
@@ -33,8 +34,10 @@ Clock tree, routing, GDS and a whole sign-off run are the next work.
 | Setup and hold at both corners after routing | no negative slack | not measured yet | |
 
 All eleven bench runs pass on the RTL through sign-off's bench check. The
-step goal stands open in `signoff/pending`, since its locked figure was set
-for two lanes. The block is flat,
+mutant bars are missed (25 of 30 caught against 26, and 12 of 20 in control
+logic against 14), and the survivors need better tests. These and the step
+goal, whose locked figure was set for two lanes, stand open in
+`signoff/pending`. The block is flat,
 so flat timing across a hierarchy does not apply.
 
 ## Documents
