@@ -5,14 +5,18 @@ SHELL := bash
 
 include flow/settings.mk
 include tools/tools.mk
+include tests/checks.mk
+
+PYTHON_EXE ?= python3
 
 RESULTS = build/$(DESIGN)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-export DESIGN LANES THREADS RESULTS RTL_FILES SDC_FUNC SDC_SHIFT PLACE_UTILIZATION_MAX PICTURE_WIDTH
-export $(FLOW_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS)
+export DESIGN LANES THREADS PLATFORM_DIR RESULTS RTL_FILES SDC_FUNC SDC_SHIFT PLACE_UTILIZATION_MAX PICTURE_WIDTH
+export $(FLOW_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) \
+    $(CTS_SETTINGS) $(ROUTE_SETTINGS)
 
-.PHONY: synth floorplan scan pdn place check-floorplan picture clean FORCE \
+.PHONY: synth floorplan scan pdn place cts route final gds check-floorplan picture clean FORCE \
     ci model-test fpu-check reference-check bench early
 
 synth: $(RESULTS)/1_synth.v
@@ -20,6 +24,10 @@ floorplan: $(RESULTS)/2_floorplan.odb
 scan: $(RESULTS)/3_scan.odb
 pdn: $(RESULTS)/4_pdn.odb
 place: $(RESULTS)/5_place.odb
+cts: $(RESULTS)/6_cts.odb
+route: $(RESULTS)/7_route.odb
+final: $(RESULTS)/final.def
+gds: $(RESULTS)/final.gds
 
 # A stage's input sum holds the tools' versions, its settings and the content of its inputs. It is rewritten only when
 # that changes, so a stage reruns on a change of content and not on a new time stamp.
@@ -59,10 +67,38 @@ $(RESULTS)/4_pdn.odb: $(RESULTS)/4_pdn.sum
 
 # Placement and scan stitching
 $(RESULTS)/5_place.sum: $(RESULTS)/4_pdn.odb FORCE
-	$(call input_sum,$< flow/place.tcl flow/slices.tcl flow/scan_stitch.tcl $(SDC_FUNC),$(FLOW_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS))
+	$(call input_sum,$< flow/place.tcl flow/slices.tcl flow/scan_stitch.tcl $(SDC_FUNC) $(ESTIMATE_HOOK),$(FLOW_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS))
 
 $(RESULTS)/5_place.odb: $(RESULTS)/5_place.sum
 	$(PLACE_RUN) -log $(RESULTS)/5_place.log flow/place.tcl > /dev/null
+
+# Clock tree and repair
+$(RESULTS)/6_cts.sum: $(RESULTS)/5_place.odb FORCE
+	$(call input_sum,$< flow/cts.tcl $(SDC_FUNC) $(ESTIMATE_HOOK),$(FLOW_SETTINGS) $(CTS_SETTINGS))
+
+$(RESULTS)/6_cts.odb: $(RESULTS)/6_cts.sum
+	$(CTS_RUN) -log $(RESULTS)/6_cts.log flow/cts.tcl > /dev/null
+
+# Routing
+$(RESULTS)/7_route.sum: $(RESULTS)/6_cts.odb FORCE
+	$(call input_sum,$< flow/route.tcl $(SDC_FUNC) $(ESTIMATE_HOOK) $(ROUTED_REPAIR_HOOK),$(FLOW_SETTINGS) $(ROUTE_SETTINGS))
+
+$(RESULTS)/7_route.odb: $(RESULTS)/7_route.sum
+	$(ROUTE_RUN) -log $(RESULTS)/7_route.log flow/route.tcl > /dev/null
+
+# Final views and reports
+$(RESULTS)/final.sum: $(RESULTS)/7_route.odb FORCE
+	$(call input_sum,$< flow/final.tcl $(SDC_FUNC),$(FLOW_SETTINGS) FILL_CELLS)
+
+$(RESULTS)/final.def: $(RESULTS)/final.sum
+	$(FINAL_RUN) -log $(RESULTS)/8_final.log flow/final.tcl > /dev/null
+
+# GDS, merged by KLayout from the DEF and the cells' own layouts
+$(RESULTS)/gds.sum: $(RESULTS)/final.def FORCE
+	$(call input_sum,$< flow/gds.py,$(FLOW_SETTINGS) PLATFORM_DIR)
+
+$(RESULTS)/final.gds: $(RESULTS)/gds.sum
+	GDS_DEF=$(RESULTS)/final.def GDS_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/gds.py > $(RESULTS)/9_gds.log 2>&1
 
 # Picture of the placed layout, drawn by OpenROAD, which can read the DEF but not the placer's database
 picture: doc/layout_placed.png

@@ -33,6 +33,14 @@ set_case_analysis 1 [get_ports scan_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# Edges at the outputs are held to 0.4 ns, as at an input of the neighbour that abuts.
+set_max_transition 0.4 [all_outputs]
+
+# SRAM read data
+# The SRAM's Liberty gives its outputs a capacitance limit of 6.4e-14 pF, which no load can meet, while its delay
+# tables reach 0.064 pF. The pins are held to that table range here instead.
+set_max_capacitance 0.064 [get_pins *u_macro/A_DOUT*]
+
 # Core clock: north edge, network solver
 set core_outside [at_mean_arrival clk]
 set solver_inputs [get_ports {sol_step sol_in_*}]

@@ -7,8 +7,11 @@ read_liberty -corner slow $::env(SRAM_SLOW_LIB)
 read_liberty -corner fast $::env(CELL_FAST_LIB)
 read_liberty -corner fast $::env(SRAM_FAST_LIB)
 read_sdc $::env(SDC_FUNC)
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
+# Wire estimates: the platform's layer values, which follow the kit's extraction, and the tool's own hook
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$::env(ESTIMATE_HOOK) ne ""} {
+    source $::env(ESTIMATE_HOOK)
+}
 set_dont_use $::env(DONT_USE)
 
 # Routing layers and the capacity that global routing keeps back, which the placer reads too
@@ -39,13 +42,14 @@ global_placement {*}$options
 # Scan chains, once the flops have places
 source flow/scan_stitch.tcl
 
-# Electrical repair
-# scan_en is held at 0 for functional timing, and a net under case analysis keeps all its loads in repair, so the hold
-# is lifted while its buffer tree is built.
-unset_case_analysis [get_ports scan_en]
+# Port buffers and electrical repair
+# scan_en and scan_mode are held at 0 for functional timing. A port under case analysis gets no buffer, and its net
+# keeps all its loads in repair, so the hold is lifted while the port buffers and the scan enable's tree go in.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 unset_dont_touch $sram_outputs
 
 # Detailed placement
@@ -80,4 +84,5 @@ report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_c
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/5_place_electrical.rpt
 
 write_def $results/5_place.def
+write_verilog $results/5_place.v
 write_db $results/5_place.odb

@@ -15,7 +15,7 @@ SRAM_SLOW_LIB = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 SRAM_FAST_LIB = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 SDC_FUNC = constraints/func.sdc
 SDC_SHIFT = constraints/shift.sdc
-FLOW_SETTINGS = DESIGN LANES THREADS TECH_LEF CELL_LEF CELL_SLOW_LIB CELL_FAST_LIB SRAM SRAM_LEF SRAM_SLOW_LIB SRAM_FAST_LIB
+FLOW_SETTINGS = DESIGN LANES THREADS PLATFORM_DIR TECH_LEF CELL_LEF CELL_SLOW_LIB CELL_FAST_LIB SRAM SRAM_LEF SRAM_SLOW_LIB SRAM_FAST_LIB
 
 # Synthesis
 # Scan cells, the clock gate without a test enable and the platform's barred cells stay out of mapping. The scan stage
@@ -82,12 +82,35 @@ PLACE_DENSITY = 0.70
 # Cells and SRAMs over the core after placement, held by tests/check_floorplan.tcl
 PLACE_UTILIZATION_MAX = 70
 PLACE_TIMING_DRIVEN = 1
+PORT_BUFFER = sg13g2_buf_4
 # Lane pipeline registers go to bit slices, and each SRAM output to a landing flop at its pin. Slice registers are
 # named laneN_ or stageN_.
 SLICE_PLACEMENT = 1
 SLICE_REGISTERS = ^(lane|stage)[0-9]+_
-PLACE_SETTINGS = SIGNAL_LAYERS LAYER_ADJUSTMENTS PLACE_DENSITY PLACE_TIMING_DRIVEN SLICE_PLACEMENT SLICE_REGISTERS \
+PLACE_SETTINGS = SIGNAL_LAYERS LAYER_ADJUSTMENTS PLACE_DENSITY PLACE_TIMING_DRIVEN PORT_BUFFER SLICE_PLACEMENT SLICE_REGISTERS \
     SRAM MACRO_HALO LANE_STAGES
+
+# Clock tree
+# Leaf clusters hold 8 sinks, the kit's fanout limit. Repair aims past zero by the margins, which cover the step from
+# estimated to extracted wires; the hold margin also covers the SRAM inputs, whose fast-corner hold times are long.
+CTS_ROOT_BUFFER = sg13g2_buf_16
+CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_CLUSTER_SIZE = 8
+CTS_CLUSTER_DIAMETER = 60
+CTS_MAX_SKEW = 0.15
+SETUP_MARGIN = 0.1
+HOLD_MARGIN = 0.08
+CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN \
+    SIGNAL_LAYERS LAYER_ADJUSTMENTS DONT_USE
+
+# Routing
+CLOCK_LAYERS = Metal2-Metal5
+ANTENNA_DIODE = sg13g2_antennanp
+ANTENNA_MARGIN = 10
+# Fill without decap cells, which break the Metal1 rules
+FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+ROUTE_SETTINGS = SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS SETUP_MARGIN \
+    HOLD_MARGIN DONT_USE
 
 # Pictures
 PICTURE_WIDTH = 1600

@@ -256,11 +256,16 @@ for {set index [expr {[llength $placed] - 1}]} {$index >= 0} {incr index -1} {
     set west [expr {$x - $gap}]
 }
 
+# The slice check reads the assigned sites back from this file on the routed design.
+set sites [open $::env(RESULTS)/5_place_slices.txt w]
+puts $sites "# instance x y of each slice bit's site, in database units of $dbu per um"
 foreach entry $placed {
     lassign $entry x width part
     foreach bit $part y [lrange $slice_rows 0 [expr {[llength $part] - 1}]] {
         place_firm [lindex $bit 2] $x $y
+        puts $sites "[[lindex $bit 2] getName] $x $y"
     }
 }
+close $sites
 puts "slices: [llength [concat {*}[lmap entry $placed {lindex $entry 2}]]] registers of $stages stages in\
     [llength $placed] columns, [llength $slice_rows] rows each"

@@ -1,10 +1,14 @@
-include = "signoff/homer_ame.limits.toml"
+include = ["signoff/homer_ame.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# The flow's results; a run on a kept copy of them gives -D results=FOLDER.
+[vars]
+results = "build/homer_ame"
+
 [files]
-synth = "build/homer_ame/1_synth.v"
-def = "build/homer_ame/final.def"
-gds = "build/homer_ame/final.gds"
+synth = "$results/1_synth.v"
+def = "$results/final.def"
+gds = "$results/final.gds"
 
 [[mode]]
 name = "func"
@@ -16,6 +20,12 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The SRAM's Liberty limits its read data outputs to 6.4e-14 pF, a figure in farads written as picofarads that no
+# wire meets. Its delay tables reach 0.064 pF, and the SDC holds the pins to that.
+[[timing.macro_pin]]
+name = ["*u_macro/A_DOUT*"]
+reason = "SRAM read data: the Liberty capacitance limit is 6.4e-14 pF, below any load; held to the tables' 0.064 pF by the SDC"
 
 [[inserted]]
 hold = { scan_en = 0 }
