@@ -2011,6 +2011,17 @@ module homer_ame_tb;
     check_register(ADDRESS_CONTACT_LOST, 32'(saturate16(model_contact_lost)), 32'hFFFFFFFF, {label, " CONTACT_LOST"});
   endtask
 
+  // Entry count and losses alone, for runs whose contact entries other runs check one by one
+  task automatic count_contact_history(input string label);
+    logic [31:0] pointer;
+    ring_read(ADDRESS_CONTACT_WPTR, pointer, FLAG_PROMPT, label);
+    if (pointer !== 32'(contact_wptr_model))
+      fail("CONTACT_WPTR", $sformatf("%s: %0d, expected %0d", label, pointer, contact_wptr_model));
+    contact_expected.delete();
+    ring_write(ADDRESS_CONTACT_RPTR, pointer & 32'hFF, FLAG_PROMPT, label);
+    check_register(ADDRESS_CONTACT_LOST, 32'(saturate16(model_contact_lost)), 32'hFFFFFFFF, {label, " CONTACT_LOST"});
+  endtask
+
   task automatic check_arc_history(input string label);
     logic [31:0] pointer;
     logic [63:0] entry;
@@ -2235,11 +2246,11 @@ module homer_ame_tb;
 
   // A pole's registers. The read lands at an unknown cycle, so it must match the state in some cycle
   // between issuing it and its completion.
-  task automatic check_pole(input int pole, input string label);
+  task automatic check_pole(input int pole, input string label, input bit flags_only = 1'b0);
     pole_state_t seen_states [$];
     logic [31:0] value;
     bit fits;
-    for (int half = 0; half < 2; half++) begin
+    for (int half = flags_only ? 1 : 0; half < 2; half++) begin
       seen_states.delete();
       seen_states.push_back(pole_state[pole]);
       fork
@@ -2565,8 +2576,7 @@ module homer_ame_tb;
     end
     for (int address = 16'h0200; address <= 16'h0205; address++) check_register(16'(address), 32'h0, 32'hFFFFFFFF, "ring reset value");
     for (int address = 16'h0300; address <= 16'h0303; address++) check_register(16'(address), 32'h0, 32'hFFFFFFFF, "ring reset value");
-    check_pole(0, "ring reset value");
-    check_pole(47, "ring reset value");
+    for (int pole = 0; pole < pole_count; pole++) check_pole(pole, "ring reset value");
 
     // read-write registers
     ring_write(ADDRESS_WDATA_HI, 32'hA5A55A5A, FLAG_PROMPT, "ring");
@@ -2672,6 +2682,18 @@ module homer_ame_tb;
     wait_quiet(10);
     check_pole(12, "ring G_OPEN at separation");
     check_counters("ring counters");
+
+    // other block registers written while the counts are nonzero
+    ring_write(ADDRESS_ID, 32'hFFFFFFFF, FLAG_PROMPT, "ring other registers");
+    ring_write(ADDRESS_CONFIG, 32'hFFFFFFFF, FLAG_PROMPT, "ring other registers");
+    ring_write(ADDRESS_RDATA_HI, 32'hFFFFFFFF, FLAG_PROMPT, "ring other registers");
+    ring_write(ADDRESS_G_OPEN, model_g_open, FLAG_PROMPT, "ring other registers");
+    ring_write(ADDRESS_G_EXT, model_g_ext, FLAG_PROMPT, "ring other registers");
+    ring_write(ADDRESS_G_MIN, model_g_min, FLAG_PROMPT, "ring other registers");
+    ring_write(ADDRESS_WDATA_HI, 32'h0F0F0F0F, FLAG_PROMPT, "ring other registers");
+    check_register(ADDRESS_ID, BLOCK_ID, 32'hFFFFFFFF, "ring read-only ID");
+    check_register(ADDRESS_CONFIG, 32'(LANES), 32'hFFFFFFFF, "ring read-only CONFIG");
+    check_counters("ring counts after writes to other registers");
     ring_write(ADDRESS_BAD_POLE_COUNT, 32'h1, FLAG_PROMPT, "ring clear");
     ring_write(ADDRESS_HAZARD_COUNT, 32'h0, FLAG_PROMPT, "ring clear");
     ring_write(ADDRESS_CONFLICT_COUNT, 32'hFFFFFFFF, FLAG_PROMPT, "ring clear");
@@ -2714,6 +2736,13 @@ module homer_ame_tb;
     ring_raw_frame(8'h00, COMMAND_WRITE, ADDRESS_WDATA_HI, 32'h77777777, 8, seen);
     ring_raw_frame(8'h00, COMMAND_WRITE, ADDRESS_WDATA_HI, 32'h88888888, 4, seen);
     check_register(ADDRESS_WDATA_HI, host_wdata_hi, 32'hFFFFFFFF, "ring WDATA_HI after abandoned frames");
+
+    // one G write and a FLAGS write to every pole, all read back
+    wait_quiet(5);
+    ring_write(ADDRESS_POLE_G + 16'(2 * 20), 32'h3E800000, FLAG_PROMPT, "ring pole decode");
+    for (int pole = 0; pole < pole_count; pole++)
+      ring_write(ADDRESS_POLE_G + 16'(2 * pole + 1), 32'h00000010, FLAG_PROMPT, "ring pole decode");
+    for (int pole = 0; pole < pole_count; pole++) check_pole(pole, "ring pole decode");
   endtask
 
   // ==========================================================================
@@ -3079,6 +3108,20 @@ module homer_ame_tb;
     drain_playback(300);
     check_playback_drained("step_edges");
     wait_quiet(40);
+
+    // G_MIN a NaN. lt() is false against a NaN, so g' stays as computed. Poles 0 to 5 take the Cassie branch and
+    // poles 6 to 11 the Mayr branch.
+    for (int pole = 0; pole < 12; pole++) parameter_i_th[pole] = (pole < 6) ? 32'h00000000 : POS_INF;
+    write_parameters(48'hFFF, 0);
+    ring_write(ADDRESS_G_MIN, QNAN, FLAG_PROMPT, "step_edges NaN floor");
+    start = tick + 10;
+    for (int round = 0; round < 3; round++) begin
+      for (int pole = 0; pole < 12; pole++)
+        schedule_word(start + 70 * round + pole, pole % LANES, pole, stimulus_voltage[pole], stimulus_resistance[pole]);
+    end
+    wait_quiet(10);
+    for (int pole = 0; pole < 12; pole += 3) check_pole(pole, "step_edges NaN floor");
+    ring_write(ADDRESS_G_MIN, G_MIN_RESET, FLAG_PROMPT, "step_edges");
     check_contact_history("step_edges");
     check_arc_history("step_edges");
     check_counters("step_edges");
@@ -3291,6 +3334,11 @@ module homer_ame_tb;
     int phase;
     int written_back;
     int read_new;
+    int strobe_edge;
+    int ahead;
+    int outcome;
+    int target_pole;
+    logic [31:0] ignored;
     for (int pole = 0; pole < pole_count; pole++) begin
       parameter_i_th[pole] = real_to_float(10.0);
       parameter_a[pole] = real_to_float(0.9);
@@ -3381,6 +3429,48 @@ module homer_ame_tb;
     check_contact_history("in-flight");
     check_arc_history("in-flight");
     check_counters("in-flight");
+
+    // Words of each pole read while its contacts are closed, with a separation and then a ring write of G in their
+    // flight. Two changes must cancel the write-back as surely as one, so a word sent afterwards sees the written G.
+    // One pole separates at each strobe, the breakers in turn, and each breaker closes again before its next pole.
+    schedule_relay(tick + 4, 16'h0000, 16'hFFFF);
+    schedule_relay(tick + 14, 16'h0000, 16'h0000);
+    first = tick + 400;
+    schedule_strobe(first - 260);
+    for (int round = 0; round < pole_count; round++) begin
+      target_pole = 3 * (round % 16) + round / 16;
+      strobe_edge = first + 260 * round;
+      schedule_strobe(strobe_edge);
+      schedule_relay(strobe_edge - 150, 16'(1 << (target_pole / 3)), 16'h0000);
+      schedule_relay(strobe_edge - 140, 16'h0000, 16'h0000);
+      for (int edge_number = strobe_edge - 45; edge_number <= strobe_edge + 2; edge_number += 4)
+        schedule_word(edge_number, target_pole % LANES, target_pole, real_to_float(-900.0),
+                      stimulus_resistance[target_pole]);
+      schedule_word(strobe_edge + 110, target_pole % LANES, target_pole, real_to_float(-900.0),
+                    stimulus_resistance[target_pole]);
+      schedule_relay(strobe_edge + 180, 16'h0000, 16'(1 << (target_pole / 3)));
+      schedule_relay(strobe_edge + 190, 16'h0000, 16'h0000);
+    end
+    schedule_strobe(first + 260 * pole_count);
+    for (int round = 0; round < pole_count; round++) begin
+      target_pole = 3 * (round % 16) + round / 16;
+      strobe_edge = first + 260 * round;
+      wait_until_tick(strobe_edge - 120);
+      @(ring_tick_done);
+      ahead = 0;
+      while (predicted_b8_core_edge(ahead) < strobe_edge - 2) ahead++;
+      if (ahead > 0) wait_ring_ticks(ahead);
+      ring_access(COMMAND_WRITE, ADDRESS_POLE_G + 16'(2 * target_pole), 32'h3E800000, FLAG_PROMPT, "in-flight double change",
+                  ignored, outcome);
+      if (host_accept_core_edge < strobe_edge - 6 || host_accept_core_edge > strobe_edge + 6 || tick > strobe_edge + 105)
+        fail("bench", $sformatf("in-flight double change of pole %0d: B8 at clk edge %0d and done at %0d, planned near %0d",
+                                target_pole, host_accept_core_edge, tick, strobe_edge - 2));
+    end
+    wait_quiet(20);
+    check_pole(47, "in-flight double change");
+    count_contact_history("in-flight double change");
+    check_arc_history("in-flight double change");
+    check_counters("in-flight double change");
   endtask
 
   // ==========================================================================
@@ -3463,6 +3553,55 @@ module homer_ame_tb;
     check_contact_history("sequencer");
     check_arc_history("sequencer");
     check_counters("sequencer");
+
+    // breaker timers while opening, across a strobe and then a core reset
+    for (int breaker = 0; breaker < breaker_count; breaker++)
+      ring_write(ADDRESS_OPEN_DELAY + 16'(breaker), 32'(16'hFFFF - 16'(breaker)), FLAG_PROMPT, "timers");
+    schedule_relay(tick + 4, 16'hFFFF, 16'h0000);
+    schedule_relay(tick + 14, 16'h0000, 16'h0000);
+    wait_ticks(20);
+    for (int breaker = 0; breaker < breaker_count; breaker++) check_breaker(breaker, "timers opening");
+    schedule_strobe(tick + 4);
+    wait_ticks(20);
+    for (int breaker = 0; breaker < breaker_count; breaker++) check_breaker(breaker, "timers after one strobe");
+    wait_quiet(10);
+    pulse_core_reset(minimum_reset_ns());
+    after_core_reset();
+    wait_ticks(40);
+    for (int breaker = 0; breaker < breaker_count; breaker++)
+      check_register(ADDRESS_BREAKER + 16'(breaker), 32'h0, 32'hFFFFFFFF, "timers after a core reset");
+
+    // closing timers, one strobe, then a trip abandons every close
+    schedule_relay(tick + 4, 16'hFFFF, 16'h0000);
+    schedule_relay(tick + 14, 16'h0000, 16'h0000);
+    schedule_strobe(tick + 40);
+    wait_ticks(60);
+    for (int breaker = 0; breaker < breaker_count; breaker++)
+      ring_write(ADDRESS_CLOSE_DELAY + 16'(breaker), 32'(16'hFFEF - 16'(breaker)), FLAG_PROMPT, "timers");
+    schedule_relay(tick + 4, 16'h0000, 16'hFFFF);
+    schedule_relay(tick + 14, 16'h0000, 16'h0000);
+    wait_ticks(20);
+    for (int breaker = 0; breaker < breaker_count; breaker++) check_breaker(breaker, "timers closing");
+    schedule_strobe(tick + 4);
+    wait_ticks(20);
+    for (int breaker = 0; breaker < breaker_count; breaker++) check_breaker(breaker, "timers closing after one strobe");
+    schedule_relay(tick + 4, 16'hFFFF, 16'h0000);
+    schedule_relay(tick + 14, 16'h0000, 16'h0000);
+    wait_ticks(20);
+    for (int breaker = 0; breaker < breaker_count; breaker++) check_breaker(breaker, "timers close abandoned");
+
+    // every pole's parameter set switched by list actions
+    for (int pole = 0; pole < pole_count; pole++) write_event(pole, 0, 4, pole);
+    write_event(pole_count, 0, 0, 0);
+    ring_write(ADDRESS_SEQ_POINTER, 32'd0, FLAG_PROMPT, "parameter sets");
+    ring_write(ADDRESS_CONTROL, 32'h1, FLAG_PROMPT, "parameter sets");
+    wait_ticks(2 * pole_count + 20);
+    check_register(ADDRESS_CONTROL, 32'h0, 32'hFFFFFFFF, "parameter sets, list ended");
+    for (int pole = 0; pole < pole_count; pole++) check_pole(pole, "parameter sets", 1'b1);
+    wait_quiet(20);
+    check_contact_history("timers");
+    check_arc_history("timers");
+    check_counters("timers");
   endtask
 
   // ==========================================================================
