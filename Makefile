@@ -6,6 +6,7 @@ SHELL := bash
 include flow/settings.mk
 include tools/tools.mk
 include tests/checks.mk
+include tests/layout_checks.mk
 
 PYTHON_EXE ?= python3
 
@@ -16,8 +17,8 @@ export DESIGN LANES THREADS PLATFORM_DIR RESULTS RTL_FILES SDC_FUNC SDC_SHIFT PL
 export $(FLOW_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) \
     $(CTS_SETTINGS) $(ROUTE_SETTINGS)
 
-.PHONY: synth floorplan scan pdn place cts route final gds check-floorplan picture clean FORCE \
-    ci model-test fpu-check reference-check bench early
+.PHONY: synth floorplan scan pdn place cts route final gds check-floorplan check-route power-sources picture clean FORCE \
+    ci model-test fpu-check reference-check bench early signoff
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -100,12 +101,25 @@ $(RESULTS)/gds.sum: $(RESULTS)/final.def FORCE
 $(RESULTS)/final.gds: $(RESULTS)/gds.sum
 	GDS_DEF=$(RESULTS)/final.def GDS_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/gds.py > $(RESULTS)/9_gds.log 2>&1
 
-# Picture of the placed layout, drawn by OpenROAD, which can read the DEF but not the placer's database
-picture: doc/layout_placed.png
+# Pictures of the placed and the routed layout, drawn by OpenROAD, which can read the DEF but not the placer's database
+picture: doc/layout_placed.png doc/layout_routed.png
 
 doc/layout_placed.png: $(RESULTS)/5_place.odb flow/picture.tcl
 	PICTURE_DEF=$(RESULTS)/5_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(RESULTS)/picture.log 2>&1
+
+doc/layout_routed.png: $(RESULTS)/final.def flow/picture.tcl
+	PICTURE_DEF=$(RESULTS)/final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(RESULTS)/picture.log 2>&1
+
+# Sign-off's feed points, from the routed grid
+power-sources: $(RESULTS)/final.def flow/power_sources.tcl
+	SOURCES_DEF=$(RESULTS)/final.def SOURCES_FILE=signoff/power_sources.toml \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/power_sources.tcl > $(RESULTS)/power_sources.log 2>&1
+
+# Router violations and slack of the routed flow, held to signoff/pending
+check-route: $(RESULTS)/7_route.odb
+	python3 tests/check_route.py $(RESULTS) signoff/pending
 
 # Floorplan targets on the placed design
 check-floorplan: $(RESULTS)/5_place.odb
@@ -128,6 +142,18 @@ bench:
 
 early: $(RESULTS)/5_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/5_place.def --out build/signoff/early
+
+# The whole sign-off: the flow from a clean checkout to GDS, the command, and the project's own checks. Every part
+# runs, and the target fails if any of them failed.
+signoff:
+	rm -rf $(RESULTS)
+	$(MAKE) gds power-sources
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	for check in check-floorplan check-route check-slices check-clock scan-check reset-check equivalence; do \
+	    $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(RESULTS)

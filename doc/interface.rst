@@ -171,7 +171,7 @@ Ports
      - 16
      - west
      - clk, ring_clk
-     - chain outputs, low in the RTL and driven once chains are stitched
+     - chain outputs, low in the RTL; once chains are stitched, the last flop of each chain, with no defined value outside scan
 
 Lane k uses bits ``[32k+31:32k]`` of the voltage, resistance and current
 buses, bits ``[6k+5:6k]`` of the pole buses and bit k of the valids. Every

@@ -59,5 +59,11 @@ if {$::env(ROUTED_REPAIR_HOOK) ne ""} {
 }
 check_antennas -report_file $results/7_route_antenna.rpt
 
+# Worst slacks, which CI holds to zero unless signoff/pending lists the miss
+sta::redirect_file_begin $results/7_route_slack.rpt
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+sta::redirect_file_end
+
 write_def $results/7_route.def
 write_db $results/7_route.odb

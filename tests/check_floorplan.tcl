@@ -51,10 +51,16 @@ proc um {value} {
 }
 
 # Utilization: cells and SRAMs over the core. The floor holds only while the outline follows the synthesized area.
+# Fill cells, which the routed design has in every free site, are left out.
 set used 0.0
+set fill 0.0
 set srams {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isFiller]} {
+        set fill [expr {$fill + double([$master getWidth]) * [$master getHeight]}]
+        continue
+    }
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
     if {[$master getName] eq [setting SRAM]} {
         lappend srams $inst
@@ -71,7 +77,9 @@ if {[setting CORE_SIZE] eq "" && $utilization < $target - 1.0} {
     lappend problems [format "%.1f%% under the target of %s%%" $utilization $target]
 }
 set frozen [expr {[setting CORE_SIZE] eq "" ? "outline from the synthesized area" : "outline frozen at [setting CORE_SIZE]"}]
-result utilization $problems [format "%.1f%% (%s, ceiling %s%%)" $utilization $frozen $ceiling]
+set fill_share [expr {100.0 * $fill / ([$core dx] * double([$core dy]))}]
+result utilization $problems [format "%.1f%% (%s, ceiling %s%%, fill %.1f%% left out)" $utilization $frozen $ceiling \
+    $fill_share]
 
 # Outline aspect
 set aspect [expr {double([$core dx]) / [$core dy]}]
@@ -240,14 +248,20 @@ foreach net [$block getNets] {
             }
         }
     } elseif {[$net getWire] ne "NULL"} {
-        set shapes [odb::dbWireShapeItr]
-        $shapes begin [$net getWire]
-        set shape [odb::dbShape]
-        while {[$shapes next $shape]} {
-            set layer [$shape getTechLayer]
+        set paths [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set shape [odb::dbWirePathShape]
+        set layers {}
+        $paths begin [$net getWire]
+        while {[$paths getNextPath $path]} {
+            lappend layers [$path cget -layer]
+            while {[$paths getNextShape $shape]} {
+                lappend layers [$shape cget -layer]
+            }
+        }
+        foreach layer [lsort -unique $layers] {
             if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
                 lappend problems "[$net getName] is routed on [$layer getName]"
-                break
             }
         }
     }
