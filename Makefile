@@ -7,6 +7,7 @@ include flow/settings.mk
 include tools/tools.mk
 include tests/checks.mk
 include tests/layout_checks.mk
+include tests/equivalence.mk
 
 PYTHON_EXE ?= python3
 
