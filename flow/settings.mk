@@ -24,11 +24,11 @@ DONT_USE = sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 SYNTH_SETTINGS = DONT_USE
 
 # Floorplan
-# The outline comes from CORE_UTILIZATION of the synthesized cells and the SRAMs until CORE_SIZE freezes it ("W H" in um).
-# Flops count at the area of their scan twins.
+# The outline came from CORE_UTILIZATION of the synthesized cells and the SRAMs, with flops at the area of their scan
+# twins, and is frozen as CORE_SIZE ("W H" in um) since RTL freeze.
 CORE_UTILIZATION = 62
 CORE_ASPECT = 4
-CORE_SIZE =
+CORE_SIZE = 4200.96 1050.84
 CORE_MARGIN = 2.4
 SITE = CoreSite
 MACRO_HALO = 10
