@@ -126,8 +126,10 @@ check-route: $(RESULTS)/7_route.odb
 check-floorplan: $(RESULTS)/5_place.odb
 	openroad -no_init -no_splash -threads $(THREADS) -exit tests/check_floorplan.tcl
 
-# Checks that CI runs, in this order
-ci: model-test fpu-check reference-check bench place check-floorplan early
+# Checks that CI runs, in this order: the function on the RTL, then the flow at full size through detailed routing and
+# the checks on its results
+ci: model-test fpu-check reference-check bench final check-route check-floorplan check-slices early equivalence \
+    scan-check reset-check
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -139,7 +141,7 @@ reference-check:
 	tests/check_reference.sh
 
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 early: $(RESULTS)/5_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/5_place.def --out build/signoff/early
