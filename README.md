@@ -11,34 +11,52 @@ the amplifier interface, and a configuration ring gives the host access to
 every register and memory.
 
 It is one flat block, `homer_ame`, on IHP SG13G2 at 155 MHz (6.45 ns) at the
-slow corner, with one arc lane (`LANES` = 1), 113,574 synthesized cells and
-seven 256x64 SRAMs in a 4:1 outline.
+slow corner, with one arc lane (`LANES` = 1), 113,955 synthesized cells and
+seven 256x64 SRAMs in a 4:1 outline of 4200.96 x 1050.84 um (core).
 
-![Placed layout](doc/layout_placed.png)
+![Routed layout](doc/layout_routed.png)
 
 ## Status
 
-The design is not signed off. It is placed at full size on its floorplan.
-Clock tree, routing, GDS and a whole sign-off run are the next work.
+The design is not signed off yet. It is routed at full size, streamed to GDS
+and has had a whole sign-off run in both modes (run r1, commit 2809029's
+flow, which rebuilds the same layout bit for bit). RTL is frozen, and the
+outline with it (see `runs/rtl-freeze.rst`). What stays open is listed in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 6.45 ns | setup slack +0.347 ns at placement, before clock tree and routing | run p1 (820cb2e) |
-| Latency, Thevenin word to current | at most 36 cycles | 27 cycles in every bench run | bench, commit 7b82602 |
-| Full 48-pole step, first word to last current | at most 59 cycles (locked for two lanes) | 74 cycles at one lane, open | bench workload, commit 7b82602 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 12 of 20, open | sign-off mutants, commit 7b82602 |
-| Synthesized cells | about 105,000, at most 210,000 | 113,574 | run s2 (5aaefea) |
-| Starting utilization | 62% | 61.9% at floorplan, 63.7% placed | run p1 (820cb2e) |
-| Static IR drop | 3% per rail | not measured yet | |
-| Hold, fast corner | no negative slack | -0.251 ns at SRAM inputs at placement, before hold repair | run p1 (820cb2e) |
-| Setup and hold at both corners after routing | no negative slack | not measured yet | |
+| Core clock, slow corner, setup | 6.45 ns, no negative slack | +0.166 ns (func), +1.325 ns (shift) | sign-off r1 |
+| Hold, every corner and mode | no negative slack | +0.030 ns, fast corner | sign-off r1 |
+| Latency, Thevenin word to current | at most 36 cycles | 27 cycles in every bench run | bench, sign-off r1 |
+| Full 48-pole step, first word to last current | at most 59 cycles (locked for two lanes) | 74 cycles at one lane, open | bench workload, sign-off r1 |
+| Static IR drop | 3% per rail | 0.05% (VDD), from the chip's TopMetal2 feed points | sign-off r1 |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations | sign-off r1 |
+| Coverage, lines and branches | 90% each | 98.6% and 97.5% | sign-off r1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, commit 53db147 |
+| Synthesized cells | about 105,000, at most 210,000 | 113,955 | freeze synthesis |
+| Starting utilization | 62% | 62.0% at floorplan, 65.9% routed without fill | rtl-freeze, layout checks |
+| Bit slices | every lane register bit within two rows of its site | 8,914 bits, all on their sites | `make check-slices`, routed |
 
-All eleven bench runs pass on the RTL through sign-off's bench check. The
-mutant bars are missed (25 of 30 caught against 26, and 12 of 20 in control
-logic against 14), and the survivors need better tests. These and the step
-goal, whose locked figure was set for two lanes, stand open in
-`signoff/pending`. The block is flat,
-so flat timing across a hierarchy does not apply.
+Sign-off's checks and their outcome on run r1 are in `runs/signoff-r1.rst`.
+The block is flat, so flat timing across a hierarchy does not apply: there is
+no hardened partition whose timing view could hide a path, and sign-off
+times every path of the one level on its extracted layout.
+
+## Own checks
+
+The `signoff` command makes every sign-off check. These scripts cover the
+rest, and each was seen to fail on a spoiled input (see `runs/`).
+
+| Check | Make target | What it holds |
+|---|---|---|
+| Scan shift | `scan-check` | a pattern through each of the 16 chains of the routed netlist, chain lengths traced on the layout |
+| Four-state reset | `reset-check` | no control output unknown after both resets, on the routed netlist and the RTL |
+| Slices | `check-slices` | every lane pipeline bit within two rows of its assigned site, in bit order |
+| Clock tree | `check-clock`, `check-clock-routed` | insertion delay and skew by clock, SRAMs apart, and port register offsets |
+| Floorplan | `check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
+| Routed flow | `check-route` | router violations and slack of the flow, held to `signoff/pending` |
+| Equivalence | `equivalence` | the routed netlist proved equal to the RTL |
 
 ## Documents
 
@@ -53,13 +71,16 @@ so flat timing across a hierarchy does not apply.
 
 The project needs the `signoff` command, which is the project's sign-off, and
 the synthesis, place-and-route, simulation and equivalence tools named in
-`tools/README.rst`, with OpenROAD, Verilator and Python 3 with pytest. Only
-`SIGNOFF PASS` is signed off.
+`tools/README.rst`, with OpenROAD, KLayout, Verilator and Python 3 with
+pytest. Only `SIGNOFF PASS` is signed off.
 
 ## Use
 
-    make ci          # the test command: model, unit checks, bench, flow, early sign-off, floorplan check
-    make place       # synthesis to detailed placement in build/homer_ame
-    make picture     # doc/layout_placed.png from the placed design
+    make ci          # the test command: model, unit checks, bench with coverage and mutants,
+                     # the flow through detailed routing, and the checks on its results
+    make gds         # synthesis to GDS in build/homer_ame
+    make signoff     # a clean rebuild to GDS, the whole sign-off run and every own check
+    make picture     # doc/layout_placed.png and doc/layout_routed.png
 
-`.ci/run` installs pytest and runs `make ci`.
+`.ci/run` installs pytest and runs `make ci`. A clean `make ci` takes about
+15 minutes on this machine.
