@@ -18,7 +18,7 @@ export DESIGN LANES THREADS PLATFORM_DIR RESULTS RTL_FILES SDC_FUNC SDC_SHIFT PL
 export $(FLOW_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) \
     $(CTS_SETTINGS) $(ROUTE_SETTINGS)
 
-.PHONY: synth floorplan scan pdn place cts route final gds check-floorplan check-route power-sources picture clean FORCE \
+.PHONY: synth floorplan scan pdn place cts route final gds check-floorplan check-route power-sources handoff picture clean FORCE \
     ci model-test fpu-check reference-check bench early signoff
 
 synth: $(RESULTS)/1_synth.v
@@ -112,6 +112,32 @@ doc/layout_placed.png: $(RESULTS)/5_place.odb flow/picture.tcl
 doc/layout_routed.png: $(RESULTS)/final.def flow/picture.tcl
 	PICTURE_DEF=$(RESULTS)/final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(RESULTS)/picture.log 2>&1
+
+# Hand-off views: GDS, abstract LEF, netlist, constraints, and SPEF and a timing model at each corner. The kit's
+# extraction rules are nominal, so the slow and fast SPEF scale capacitance by 1.12 and 0.88.
+HANDOFF_DIR = build/handoff
+HANDOFF_SDC = $(HANDOFF_DIR)/$(DESIGN)_model.sdc
+
+handoff: $(RESULTS)/final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(RESULTS)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(RESULTS)/final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(SDC_FUNC) $(HANDOFF_DIR)/$(DESIGN)_func.sdc
+	cp $(SDC_SHIFT) $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF_SDC)
+	HANDOFF_DIR=$(HANDOFF_DIR) openroad -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl \
+	    > $(HANDOFF_DIR)/extract.log 2>&1
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' $(HANDOFF_DIR)/$(DESIGN)_nominal.spef > $(HANDOFF_DIR)/$(DESIGN)_slow.spef
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' $(HANDOFF_DIR)/$(DESIGN)_nominal.spef > $(HANDOFF_DIR)/$(DESIGN)_fast.spef
+	grep -q '^\*C_UNIT 1.12 PF' $(HANDOFF_DIR)/$(DESIGN)_slow.spef
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_CORNER=slow HANDOFF_CELL_LIB=$(CELL_SLOW_LIB) \
+	    HANDOFF_SRAM_LIB=$(SRAM_SLOW_LIB) openroad -no_init -no_splash -threads $(THREADS) -exit flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/handoff_slow.log 2>&1
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_CORNER=fast HANDOFF_CELL_LIB=$(CELL_FAST_LIB) \
+	    HANDOFF_SRAM_LIB=$(SRAM_FAST_LIB) openroad -no_init -no_splash -threads $(THREADS) -exit flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/handoff_fast.log 2>&1
+	ls $(HANDOFF_DIR)
 
 # Sign-off's feed points, from the routed grid
 power-sources: $(RESULTS)/final.def flow/power_sources.tcl

@@ -80,6 +80,7 @@ pytest. Only `SIGNOFF PASS` is signed off.
                      # the flow through detailed routing, and the checks on its results
     make gds         # synthesis to GDS in build/homer_ame
     make signoff     # a clean rebuild to GDS, the whole sign-off run and every own check
+    make handoff     # GDS, abstract LEF, netlist, SDC, and SPEF and a timing model at each corner, in build/handoff
     make picture     # doc/layout_placed.png and doc/layout_routed.png
 
 `.ci/run` installs pytest and runs `make ci`. A clean `make ci` takes about
