@@ -125,6 +125,9 @@ handoff: $(RESULTS)/final.gds
 	cp $(RESULTS)/final.v $(HANDOFF_DIR)/$(DESIGN).v
 	cp $(SDC_FUNC) $(HANDOFF_DIR)/$(DESIGN)_func.sdc
 	cp $(SDC_SHIFT) $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
+	cp flow/slices.tcl $(HANDOFF_DIR)/$(DESIGN)_slices.tcl
+	PIN_ORDER_FILE=$(HANDOFF_DIR)/$(DESIGN)_pins.csv openroad -no_init -no_splash -threads $(THREADS) -exit \
+	    flow/pin_order.tcl > $(HANDOFF_DIR)/pin_order.log 2>&1
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF_SDC)
 	HANDOFF_DIR=$(HANDOFF_DIR) openroad -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl \
 	    > $(HANDOFF_DIR)/extract.log 2>&1
