@@ -3,7 +3,10 @@ Runs
 
 Each row is one run of the flow at full size. Slack is in ns, at the slow
 corner for setup and the fast corner for hold, with the SDC's derates and
-uncertainty, ideal clocks and estimated wires before the clock tree.
+uncertainty. Rows up to p1 have ideal clocks and estimated wires before the
+clock tree; routed rows give sign-off's figures on extracted wires. Overflow
+is global routing's, and DRC counts the router's markers after detailed
+routing. Cell area leaves out SRAMs and fill.
 
 .. list-table::
    :header-rows: 1
@@ -52,3 +55,25 @@ uncertainty, ideal clocks and estimated wires before the clock tree.
      - not routed
      - 2.16
      - first placement
+   * - r0
+     - 793072b, earlier wire estimate
+     - 1
+     - detailed route
+     - -1.712
+     - -942.4
+     - +0.066
+     - 0
+     - 0
+     - 2.23
+     - first routed layouts
+   * - r1
+     - 793072b (2809029 rebuilds it)
+     - 1
+     - GDS, whole sign-off
+     - +0.166
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 2.26
+     - first routed layouts, first whole sign-off run
