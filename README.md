@@ -19,10 +19,14 @@ seven 256x64 SRAMs in a 4:1 outline of 4200.96 x 1050.84 um (core).
 ## Status
 
 The design is not signed off yet. It is routed at full size, streamed to GDS
-and has had a whole sign-off run in both modes (run r1, commit 2809029's
-flow, which rebuilds the same layout bit for bit). RTL is frozen, and the
-outline with it (see `runs/rtl-freeze.rst`). What stays open is listed in
-`signoff/pending`.
+and has had a whole sign-off run in both modes (run r1, on the flow of commit
+793072b, which commit 2809029 rebuilds bit for bit). Every layout, timing,
+power, function, DRC and LVS check passed. The run ended in `SIGNOFF FAIL` on
+two project checks: the mutant check read pending rows that the bench had
+already made obsolete, and the record file of figures did not exist yet.
+Both are mended since. The step goal stays open, as its locked figure is the
+two-lane one. RTL is frozen, and the outline with it (see
+`runs/rtl-freeze.rst`). What stays open is listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,6 +36,8 @@ outline with it (see `runs/rtl-freeze.rst`). What stays open is listed in
 | Full 48-pole step, first word to last current | at most 59 cycles (locked for two lanes) | 74 cycles at one lane, open | bench workload, sign-off r1 |
 | Static IR drop | 3% per rail | 0.05% (VDD), from the chip's TopMetal2 feed points | sign-off r1 |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations | sign-off r1 |
+| DRC and LVS | the kit's decks, no marker, no waiver | 0 markers (main and extra rules, density not run), LVS clean | sign-off r1 |
+| Power, workload run | | 95.4 mW | sign-off r1 |
 | Coverage, lines and branches | 90% each | 98.6% and 97.5% | sign-off r1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, commit 53db147 |
 | Synthesized cells | about 105,000, at most 210,000 | 113,955 | freeze synthesis |
