@@ -89,5 +89,6 @@ pytest. Only `SIGNOFF PASS` is signed off.
     make handoff     # GDS, abstract LEF, netlist, SDC, and SPEF and a timing model at each corner, in build/handoff
     make picture     # doc/layout_placed.png and doc/layout_routed.png
 
-`.ci/run` installs pytest and runs `make ci`. A clean `make ci` takes about
-15 minutes on this machine.
+`.ci/run` installs pytest and runs `make ci`. A clean `make ci` takes 15 to 17
+minutes on this machine, and a whole `make signoff` about three and a half
+hours, most of it in the kit's DRC decks.
