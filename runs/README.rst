@@ -77,3 +77,14 @@ routing. Cell area leaves out SRAMs and fill.
      - 0
      - 2.26
      - first routed layouts, first whole sign-off run
+   * - r2
+     - 13c6b3f (same layout as r1)
+     - 1
+     - GDS, whole sign-off
+     - +0.166
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 2.26
+     - second whole sign-off run

@@ -18,33 +18,32 @@ seven 256x64 SRAMs in a 4:1 outline of 4200.96 x 1050.84 um (core).
 
 ## Status
 
-The design is not signed off yet. It is routed at full size, streamed to GDS
-and has had a whole sign-off run in both modes (run r1, on the flow of commit
-793072b, which commit 2809029 rebuilds bit for bit). Every layout, timing,
-power, function, DRC and LVS check passed. The run ended in `SIGNOFF FAIL` on
-two project checks: the mutant check read pending rows that the bench had
-already made obsolete, and the record file of figures did not exist yet.
-Both are mended since. The step goal stays open, as its locked figure is the
-two-lane one. RTL is frozen, and the outline with it (see
-`runs/rtl-freeze.rst`). What stays open is listed in `signoff/pending`.
+The design is not signed off. It is routed at full size and streamed to GDS,
+and its latest whole sign-off run in both modes (run r2, on the layout that
+commit 13c6b3f builds) ended in `SIGNOFF OPEN`. Every layout, timing, power,
+function, DRC and LVS check passed, as did mutants, coverage and the record
+of figures, and the project's own checks passed on the same results. The one
+open item is the step goal: its locked figure of 59 cycles is the two-lane
+one, and one lane measures 74 (see `signoff/pending`). RTL is frozen, and the
+outline with it, as the RTL freeze record in `runs/` gives.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, setup | 6.45 ns, no negative slack | +0.166 ns (func), +1.325 ns (shift) | sign-off r1 |
-| Hold, every corner and mode | no negative slack | +0.030 ns, fast corner | sign-off r1 |
-| Latency, Thevenin word to current | at most 36 cycles | 27 cycles in every bench run | bench, sign-off r1 |
-| Full 48-pole step, first word to last current | at most 59 cycles (locked for two lanes) | 74 cycles at one lane, open | bench workload, sign-off r1 |
-| Static IR drop | 3% per rail | 0.05% (VDD), from the chip's TopMetal2 feed points | sign-off r1 |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations | sign-off r1 |
-| DRC and LVS | the kit's decks, no marker, no waiver | 0 markers (main and extra rules, density not run), LVS clean | sign-off r1 |
-| Power, workload run | | 95.4 mW | sign-off r1 |
-| Coverage, lines and branches | 90% each | 98.6% and 97.5% | sign-off r1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, commit 53db147 |
+| Core clock, slow corner, setup | 6.45 ns, no negative slack | +0.166 ns (func), +1.325 ns (shift) | sign-off r2 |
+| Hold, every corner and mode | no negative slack | +0.030 ns, fast corner | sign-off r2 |
+| Latency, Thevenin word to current | at most 36 cycles | 27 cycles in every bench run | bench, sign-off r2 |
+| Full 48-pole step, first word to last current | at most 59 cycles (locked for two lanes) | 74 cycles at one lane, open | bench workload, sign-off r2 |
+| Static IR drop | 3% per rail | 0.052% (VDD), 0.059% (VSS), from the chip's TopMetal2 feed points | sign-off r2 |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations | sign-off r2 |
+| DRC and LVS | the kit's decks, no marker, no waiver | 0 markers (main and extra rules, density not run), LVS clean | sign-off r2 |
+| Power, workload run | | 95.4 mW | sign-off r2 |
+| Coverage, lines and branches | 90% each | 98.6% and 97.5% | sign-off r2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off r2 |
 | Synthesized cells | about 105,000, at most 210,000 | 113,955 | freeze synthesis |
 | Starting utilization | 62% | 62.0% at floorplan, 65.9% routed without fill | rtl-freeze, layout checks |
 | Bit slices | every lane register bit within two rows of its site | 8,914 bits, all on their sites | `make check-slices`, routed |
 
-Sign-off's checks and their outcome on run r1 are in `runs/signoff-r1.rst`.
+Sign-off's checks and their outcome are recorded in `runs/` for runs r1 and r2.
 The block is flat, so flat timing across a hierarchy does not apply: there is
 no hardened partition whose timing view could hide a path, and sign-off
 times every path of the one level on its extracted layout.
