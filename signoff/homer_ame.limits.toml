@@ -88,6 +88,14 @@ figure = "bench_max_latency_cycles"
 max = 36
 
 # Throughput: a full 48-pole step at one pole per lane per cycle, first word to last current.
+# 48 / LANES + 35 cycles, at the chosen LANES = 1.
 [[goal]]
 figure = "bench_step_cycles"
-max = 59
+max = 83
+
+# Outline, fixed at RTL freeze: a 4:1 core of 4200.96 x 1050.84 um from 62% starting utilization,
+# with a 2.4 um margin, gives a die of 4205.76 x 1058.40 um (4,451,376.4 um2) between the two neighbours.
+[[goal]]
+figure = "die_area_um2"
+min = 4451376
+max = 4451377
