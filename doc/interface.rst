@@ -790,7 +790,7 @@ Where requests meet
    * - Several events in one cycle
      - Each breaker's commands share one entry. Separations and contacts
        made of many breakers at one strobe give one entry each, written
-       one per cycle. Arc events of both lanes wait in their queues.
+       one per cycle. Each lane's arc events wait in its own queue.
    * - Overflow of a history queue or ring
      - The new entry is dropped and counted (``CONTACT_LOST``,
        ``ARC_LOST``).

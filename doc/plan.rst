@@ -15,10 +15,11 @@ a configuration ring slave on the west edge gives the host access to every
 register and memory.
 
 The block is one flat ``homer_ame`` on IHP SG13G2, clocked at 155 MHz
-(6.45 ns) at the slow corner (1.08 V, 125 C), with about 105,000 cells and
-nine 256x64 SRAMs in a 4:1 outline. The ports, registers and every outcome
-seen from outside are in the interface document, and the number formats and
-algorithms in the arithmetic document. This page gives the structure, the
+(6.45 ns) at the slow corner (1.08 V, 125 C). It is built with one arc lane
+(``LANES`` = 1), which gives 113,955 cells and seven 256x64 SRAMs in a 4:1
+outline with a core of 4200.96 x 1050.84 um. The ports, registers and every
+outcome seen from outside are in the interface document, and the number
+formats and algorithms in the arithmetic document. This page gives the structure, the
 budgets and the floorplan.
 
 Units
@@ -59,10 +60,12 @@ Units
      -
      - wrappers of the SRAM macro, the clock-gate cell and the synchronizers
 
-The sizing parameter ``LANES`` is 1 to 3. The first synthesis set it to 1,
-which gave 113,574 cells against the planned 105,000, where two lanes gave
-188,111 (see the run record of the first synthesis). Pole p is always processed by lane p mod ``LANES``, so each lane
-owns 48 / ``LANES`` poles and a full step issues in 48 / ``LANES`` cycles.
+The sizing parameter ``LANES`` is 1 to 3, and it sets the size. The
+specification planned two lanes, about 105,000 cells and nine SRAMs. The
+first synthesis gave 188,111 cells at two lanes and 113,574 at one, so we set
+``LANES`` to 1 (see the run record of the first synthesis). Pole p is always
+processed by lane p mod ``LANES``, so each lane owns 48 / ``LANES`` poles and
+a full step issues in 48 / ``LANES`` cycles.
 
 Lane pipeline
 -------------
@@ -121,9 +124,11 @@ anew.
 Memories
 --------
 
-All nine memories are RM_IHPSG13_1P_256x64_c2_bm_bist, 784.48 x 118.78 um
-(0.093 mm\ :sup:`2`) each, 0.84 mm\ :sup:`2` together. The wrapper ties A_DLY
-high and holds the BIST port inactive.
+At ``LANES`` = 1 the block has seven memories, all
+RM_IHPSG13_1P_256x64_c2_bm_bist, 784.48 x 118.78 um (0.093 mm\ :sup:`2`)
+each and 0.65 mm\ :sup:`2` together. Each further lane adds its two
+parameter memories, so the planned two lanes would have had nine, 0.84
+mm\ :sup:`2`. The wrapper ties A_DLY high and holds the BIST port inactive.
 
 .. list-table::
    :header-rows: 1
@@ -193,10 +198,10 @@ handshake.
 Clock gating and scan
 ---------------------
 
-A lane is busy 24 of every 310 cycles, so its data registers are clock-gated
-in stage groups with ``clock_gate`` around sg13g2_slgcp_1. A group's enable is
-the OR of the valid bits entering each of its stages, so the last words of a
-step drain through the group. The valid bits and every write enable stay on
+A lane is busy 48 / ``LANES`` of every 310 cycles (48 at one lane), so its
+data registers are clock-gated in stage groups with ``clock_gate`` around
+sg13g2_slgcp_1. A group's enable is the OR of the valid bits entering each of
+its stages, so the last words of a step drain through the group. The valid bits and every write enable stay on
 the free-running clock. The gate's test enable is ``scan_en``.
 
 Full scan has 16 chains, 15 on ``clk`` and one on ``ring_clk``. The flops are
@@ -248,9 +253,12 @@ At ``LANES`` = 1 the first synthesis measured 1.81 mm\ :sup:`2` of cells with
 18,720 flops, and the seven memories take 0.65 mm\ :sup:`2`. The scan swap
 adds about 15 um\ :sup:`2` a flop, so the cells count as about 2.09
 mm\ :sup:`2`, and the core is about 4.42 mm\ :sup:`2`, or about 4200 x 1050
-um. The run records give the outline that each synthesis gives, and the
-outline is fixed at RTL freeze. The clock tree and timing repair usually add
-15 to 20% to the cell area, so we expect the routed design near 70%.
+um. The outline is fixed at RTL freeze from that stage's synthesis, which
+gave 113,955 cells and 18,722 registers, or 2.08 mm\ :sup:`2` of cells with
+scan flops. The core is 4200.96 x 1050.84 um (61.96%) and the die 4205.76 x
+1058.40 um (see the RTL freeze record). The clock tree and timing repair
+usually add 15 to 20% to the cell area, so we expect the routed design near
+70%.
 
 Floorplan
 ---------
@@ -289,8 +297,10 @@ Every lane pipeline register has a slice, a column of flop sites at its
 stage's place along the lane, and its bits stand in bit order from north to
 south, so a bit keeps its row from stage to stage. The slice placement script
 places them and the logic is placed around them. Every bit must stay within
-two rows of its site on the routed database. The current travels back west to
-the pin gap in the three transport stages.
+two rows of its site on the routed database. We take this as a distance, so
+the slice check holds each bit within two row heights (7.56 um) of its site
+in x and in y alike. The current travels back west to the pin gap in the
+three transport stages.
 
 The step strobe is registered at its pin and reaches the sequencer and the
 streamer through a two-level register tree. ``clk`` drives a trunk along the

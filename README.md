@@ -39,7 +39,7 @@ outline with it, as the RTL freeze record in `runs/` gives.
 | Power, workload run | | 95.4 mW | sign-off r2 |
 | Coverage, lines and branches | 90% each | 98.6% and 97.5% | sign-off r2 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off r2 |
-| Synthesized cells | about 105,000, at most 210,000 | 113,955 | freeze synthesis |
+| Synthesized cells | about 105,000 (planned for two lanes), at most 210,000 | 113,955 at one lane | freeze synthesis |
 | Starting utilization | 62% | 62.0% at floorplan, 65.9% routed without fill | rtl-freeze, layout checks |
 | Bit slices | every lane register bit within two rows of its site | 8,914 bits, all on their sites | `make check-slices`, routed |
 
