@@ -18,43 +18,96 @@ check reads them back, so both use one plan. Run in OpenROAD on the power
 grid stage's design, the same script gives byte for byte the sites that the
 flow's placement wrote.
 
+The check first held the bits by rows only. A bit moved along its row passed
+and showed only in a worst x distance that no limit applied to. The
+specification's two rows are a distance, so the check now holds each bit
+within two row heights of its site in x and in y alike. It takes the row
+height from the design's rows (3.78 um), which gives a limit of 7.56 um,
+and reports the worst ``|dx|`` and the worst ``|dy|`` with their instances on
+its result lines. Where every bit is on its site, the instance named is the
+first bit.
+
 .. list-table::
    :header-rows: 1
 
    * - Design
+     - Rule
      - Slice bits
      - Columns
-     - Worst row distance
-     - Worst x distance
+     - Worst \|dy\|
+     - Worst \|dx\|
      - Result
    * - placed
+     - rows only
      - 8,914
      - 67
-     - 0
+     - 0 um
      - 0 um
      - pass
    * - routed, with fill
+     - rows only
      - 8,914
      - 67
-     - 0
+     - 0 um
+     - 0 um
+     - pass
+   * - routed, run r2
+     - x and y
+     - 8,914
+     - 67
+     - 0 um
      - 0 um
      - pass
 
-The bits are placed FIRM before global placement, and no later stage moved
-one, so the two-row margin is unused. The bad inputs each fail:
+On the routed layout of run r2 (``SLICE_DEF=build/runs/r2/final.def``,
+``SLICE_SITES=build/runs/r2/5_place_slices.txt``):
 
 .. code-block:: text
 
+   slice bits: 8914 in the plan, 8914 found, in 67 columns
+   limit: 7.56 um in x and in y (2 rows of 3.78 um)
+   bits no longer FIRM or LOCKED: 0
+   PASS slices: 8914 bits within 7.56 um of their sites in x and in y, and in bit order
+   PASS slices: worst |dx| 0.00 um at lane[0].u_arc_lane.lane1_g[0]$_DFF_P_, worst |dy| 0.00 um at lane[0].u_arc_lane.lane1_g[0]$_DFF_P_
+
+The bits are placed FIRM before global placement, and no later stage moved
+one, so the margin is unused. ``SLICE_FAULT`` spoils a copy of the design in
+memory, and each bad input fails on the r2 layout. The new ``column`` fault
+moves one bit 5 row heights (18.90 um) east along its row.
+
+.. code-block:: text
+
+   SLICE_FAULT=column
+   fault: lane[0].u_arc_lane.u_mul_voltage.stage1_exponent[5]$_DFF_P_ moved 5 row heights east along its row
+   FAIL slices: 1 beyond 7.56 um, such as {lane[0].u_arc_lane.u_mul_voltage.stage1_exponent[5]$_DFF_P_ dx 18.90 um dy 0.00 um}
+   FAIL slices: worst |dx| 18.90 um at lane[0].u_arc_lane.u_mul_voltage.stage1_exponent[5]$_DFF_P_, worst |dy| 0.00 um at lane[0].u_arc_lane.lane1_g[0]$_DFF_P_
    SLICE_FAULT=row
    fault: lane[0].u_arc_lane.u_mul_voltage.stage1_exponent[5]$_DFF_P_ moved 5 rows north
-   worst row distance: 5.00 rows lane[0].u_arc_lane.u_mul_voltage.stage1_exponent[5]$_DFF_P_
-   FAIL slices: 1 beyond 2 rows, such as {lane[0].u_arc_lane.u_mul_voltage.stage1_exponent[5]$_DFF_P_ 5.0 rows}; 1 out of bit order, ...
+   FAIL slices: 1 beyond 7.56 um, such as {lane[0].u_arc_lane.u_mul_voltage.stage1_exponent[5]$_DFF_P_ dx 0.00 um dy 18.90 um}; 1 out of bit order, ...
+   FAIL slices: worst |dx| 0.00 um at lane[0].u_arc_lane.lane1_g[0]$_DFF_P_, worst |dy| 18.90 um at lane[0].u_arc_lane.u_mul_voltage.stage1_exponent[5]$_DFF_P_
    SLICE_FAULT=order
    fault: lane[0].u_arc_lane.u_mul_voltage.stage1_exponent[5]$_DFF_P_ and lane[0].u_arc_lane.u_mul_voltage.stage1_exponent[6]$_DFF_P_ swap rows
    FAIL slices: 1 out of bit order, such as {lane[0].u_arc_lane.u_mul_voltage.stage1_exponent[6]$_DFF_P_ north of lane[0].u_arc_lane.u_mul_voltage.stage1_exponent[5]$_DFF_P_}
+   FAIL slices: worst |dx| 0.00 um at lane[0].u_arc_lane.lane1_g[0]$_DFF_P_, worst |dy| 3.78 um at lane[0].u_arc_lane.u_mul_voltage.stage1_exponent[5]$_DFF_P_
    SLICE_FAULT=missing
    slice bits: 8914 in the plan, 8913 found, in 67 columns
    FAIL slices: 1 missing, such as {lane[0].u_arc_lane.u_mul_voltage.stage1_exponent[5]$_DFF_P_}
+
+A copy of the earlier rows-only check, with the same ``column`` fault added,
+passed on the r2 layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, r2 layout, ``SLICE_FAULT=column``
+     - Reported
+     - Result
+   * - rows only
+     - worst row distance 0.00 rows, worst x distance 18.90 um
+     - pass
+   * - x and y
+     - worst \|dx\| 18.90 um, worst \|dy\| 0.00 um
+     - fail
 
 Clock tree
 ----------
@@ -255,5 +308,6 @@ Open points
   above. With the platform's own value the port offsets reach +0.363 ns.
 - The extracted parasitics are one nominal set, not the slow and fast sets
   that sign-off uses, so the routed figures are estimates.
-- The slice check holds bits to rows only. No limit is set on x, so a bit
-  moved along its row would pass and show only as the worst x distance.
+- A bit exactly 7.56 um from its site passes, since the slice limit is
+  inclusive. No fault puts a bit at the limit itself, so that edge was not
+  run.

@@ -1,10 +1,9 @@
 # Holds every lane pipeline register bit to its slice site: openroad -no_init -exit tests/check_slices.tcl
 # SLICE_DEF names the design (default the routed one) and SLICE_SITES the sites that placement assigned.
-# SLICE_FAULT = row, order or missing spoils a copy of the design in memory, to see the check fail.
+# SLICE_FAULT = row, column, order or missing spoils a copy of the design in memory, to see the check fail.
 
 set def_file [expr {[info exists env(SLICE_DEF)] ? $env(SLICE_DEF) : "$env(RESULTS)/final.def"}]
 set sites_file [expr {[info exists env(SLICE_SITES)] ? $env(SLICE_SITES) : "$env(RESULTS)/5_place_slices.txt"}]
-set row_limit 2
 foreach file [list $def_file $sites_file] {
     if {![file readable $file]} {
         puts "FAIL slices: no file $file"
@@ -20,6 +19,11 @@ read_def $def_file
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Each bit within two row heights of its site, in x and in y alike
+set limit_rows 2
+set limit [expr {$limit_rows * $row_height}]
+set limit_um [expr {double($limit) / $dbu}]
 
 # Instances by name without escapes, since the flow's database and a DEF read back may escape them differently
 set by_name [dict create]
@@ -70,6 +74,12 @@ if {[info exists env(SLICE_FAULT)] && $env(SLICE_FAULT) ne ""} {
             $inst setPlacementStatus $status
             puts "fault: $name moved 5 rows north"
         }
+        column {
+            $inst setPlacementStatus PLACED
+            $inst setLocation [expr {$at_x + 5 * $row_height}] $at_y
+            $inst setPlacementStatus $status
+            puts "fault: $name moved 5 row heights east along its row"
+        }
         order {
             $inst setPlacementStatus PLACED
             $next setPlacementStatus PLACED
@@ -95,10 +105,10 @@ if {[info exists env(SLICE_FAULT)] && $env(SLICE_FAULT) ne ""} {
 set missing {}
 set far {}
 set unfixed 0
-set worst_rows 0.0
-set worst_rows_name ""
-set worst_x 0
-set worst_x_name ""
+set worst_dx -1
+set worst_dx_name ""
+set worst_dy -1
+set worst_dy_name ""
 set columns [dict create]
 foreach site $sites {
     lassign $site name x y
@@ -108,18 +118,18 @@ foreach site $sites {
     }
     set inst [dict get $by_name $name]
     lassign [$inst getLocation] at_x at_y
-    set rows [expr {abs($at_y - $y) / double($row_height)}]
     set dx [expr {abs($at_x - $x)}]
-    if {$rows > $worst_rows} {
-        set worst_rows $rows
-        set worst_rows_name $name
+    set dy [expr {abs($at_y - $y)}]
+    if {$dx > $worst_dx} {
+        set worst_dx $dx
+        set worst_dx_name $name
     }
-    if {$dx > $worst_x} {
-        set worst_x $dx
-        set worst_x_name $name
+    if {$dy > $worst_dy} {
+        set worst_dy $dy
+        set worst_dy_name $name
     }
-    if {$rows > $row_limit} {
-        lappend far [format "%s %.1f rows" $name $rows]
+    if {$dx > $limit || $dy > $limit} {
+        lappend far [format "%s dx %.2f um dy %.2f um" $name [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]]
     }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
         incr unfixed
@@ -143,22 +153,26 @@ dict for {x column} $columns {
 puts "design $def_file, sites $sites_file"
 puts [format "slice bits: %d in the plan, %d found, in %d columns" [llength $sites] \
     [expr {[llength $sites] - [llength $missing]}] [dict size $columns]]
-puts [string trim [format "worst row distance: %.2f rows %s" $worst_rows $worst_rows_name]]
-puts [string trim [format "worst x distance: %.2f um %s" [expr {double($worst_x) / $dbu}] $worst_x_name]]
+set worst_dx_um [format %.2f [expr {double(max($worst_dx, 0)) / $dbu}]]
+set worst_dy_um [format %.2f [expr {double(max($worst_dy, 0)) / $dbu}]]
+set worst "worst |dx| $worst_dx_um um at $worst_dx_name, worst |dy| $worst_dy_um um at $worst_dy_name"
+puts [format "limit: %.2f um in x and in y (%d rows of %.2f um)" $limit_um $limit_rows [expr {double($row_height) / $dbu}]]
 puts "bits no longer FIRM or LOCKED: $unfixed"
 set problems {}
 if {[llength $missing]} {
     lappend problems "[llength $missing] missing, such as [lrange $missing 0 2]"
 }
 if {[llength $far]} {
-    lappend problems "[llength $far] beyond $row_limit rows, such as [lrange $far 0 2]"
+    lappend problems "[llength $far] beyond [format %.2f $limit_um] um, such as [lrange $far 0 2]"
 }
 if {[llength $disordered]} {
     lappend problems "[llength $disordered] out of bit order, such as [lrange $disordered 0 2]"
 }
 if {[llength $problems]} {
     puts "FAIL slices: [join $problems {; }]"
+    puts "FAIL slices: $worst"
     exit 1
 }
-puts "PASS slices: [llength $sites] bits within $row_limit rows of their sites and in bit order"
+puts [format "PASS slices: %d bits within %.2f um of their sites in x and in y, and in bit order" [llength $sites] $limit_um]
+puts "PASS slices: $worst"
 exit 0
