@@ -28,7 +28,16 @@ module flop_fifo #(
   assign full = count == FULL_COUNT;
   assign push_taken = push & ~full;
   assign pop_taken = pop & ~empty;
-  assign head_data = storage[read_index];
+
+  // Head by compare, since the index counts past DEPTH where DEPTH is not a power of two
+  always_comb begin
+    head_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (int'(read_index) == entry) begin
+        head_data = storage[entry];
+      end
+    end
+  end
 
   // Indices wrap at DEPTH, which need not be a power of two
   always_ff @(posedge clk or negedge rst_n) begin

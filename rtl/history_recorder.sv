@@ -205,10 +205,14 @@ module history_recorder #(
         chosen_lane = LANE_BITS'(lane);
       end
     end
-    if (chosen_found) begin
-      queue_pop[chosen_lane] = 1'b1;
+    // Select by compare, so that no index passes the end of the lane arrays at any LANES
+    chosen_head = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (int'(chosen_lane) == lane) begin
+        queue_pop[lane] = chosen_found;
+        chosen_head = queue_head[lane];
+      end
     end
-    chosen_head = queue_head[chosen_lane];
   end
 
   logic        arc_write_valid;

@@ -107,10 +107,14 @@ module playback_streamer #(
         chosen_lane = LANE_BITS'(lane);
       end
     end
-    if (chosen_found) begin
-      fifo_pop[chosen_lane] = 1'b1;
+    // Select by compare, so that no index passes the end of the lane arrays at any LANES
+    chosen_sample = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (int'(chosen_lane) == lane) begin
+        fifo_pop[lane] = chosen_found;
+        chosen_sample = fifo_head[lane];
+      end
     end
-    chosen_sample = fifo_head[chosen_lane];
   end
 
   logic        merge_valid;
