@@ -311,10 +311,13 @@ slave.
 Power grid
 ----------
 
-Signals use Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5
-straps that also cross the SRAMs' upright Metal4 supply pins, and vertical
-TopMetal1 straps, which are the block's supply pins. TopMetal2 belongs to the
-chip. We assume the chip feeds the block from TopMetal2 straps, a VDD and VSS
+Signals use Metal1 to Metal5. The grid has Metal1 rails, stacked vias from
+the rails to vertical TopMetal1 straps, which are the block's supply pins,
+and horizontal Metal5 straps over the SRAMs only, where they cross the SRAMs'
+upright Metal4 supply pins. Metal5 straps over the logic would run along the
+rails and meet none of them, so they would only tie TopMetal1 straps together,
+and the grid leaves them out to give Metal5's tracks to signals (see the grid
+study record). TopMetal2 belongs to the chip. We assume the chip feeds the block from TopMetal2 straps, a VDD and VSS
 pair every 75.6 um, so the power sources for the drop analysis are where
 those cross the TopMetal1 straps. The static drop limit is 3% of the supply on
 each rail.

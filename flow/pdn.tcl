@@ -1,4 +1,4 @@
-# Power grid: Metal1 rails, Metal5 straps across the core and the SRAMs, TopMetal1 straps as the block's supply pins
+# Power grid: Metal1 rails, Metal5 straps over the SRAMs, TopMetal1 straps as the block's supply pins
 set results $::env(RESULTS)
 read_db $results/3_scan.odb
 
@@ -19,12 +19,18 @@ set strap_pitch $::env(GRID_STRAP_PITCH)
 set strap_width $::env(GRID_STRAP_WIDTH)
 define_pdn_grid -name core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch $strap_pitch -offset $::env(GRID_STRAP_OFFSET) \
-    -spacing [expr {$strap_pitch / 2 - $strap_width}]
+# Metal5 core straps run along the rails and meet none of them, so they only tie TopMetal1 straps together and are
+# built only where GRID_CORE_STRAPS asks for them.
+if {$::env(GRID_CORE_STRAPS)} {
+    add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch $strap_pitch -offset $::env(GRID_STRAP_OFFSET) \
+        -spacing [expr {$strap_pitch / 2 - $strap_width}]
+}
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -offset $::env(GRID_TOP_OFFSET) \
     -spacing [expr {$top_pitch / 2 - $top_width}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+if {$::env(GRID_CORE_STRAPS)} {
+    add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+}
 
 # SRAM grid
 # Metal5 straps over each SRAM cross its upright Metal4 pins: VSS! and the VDD! and VDDARRAY! halves.
