@@ -18,7 +18,7 @@ export DESIGN LANES THREADS PLATFORM_DIR RESULTS RTL_FILES SDC_FUNC SDC_SHIFT PL
 export $(FLOW_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) \
     $(CTS_SETTINGS) $(ROUTE_SETTINGS)
 
-.PHONY: synth floorplan scan pdn place cts route final gds check-floorplan check-route power-sources handoff picture clean FORCE \
+.PHONY: synth floorplan scan pdn place cts route final gds check-floorplan check-route power-sources grid-study handoff picture clean FORCE \
     ci model-test fpu-check reference-check bench early signoff
 
 synth: $(RESULTS)/1_synth.v
@@ -146,6 +146,18 @@ handoff: $(RESULTS)/final.gds
 power-sources: $(RESULTS)/final.def flow/power_sources.tcl
 	SOURCES_DEF=$(RESULTS)/final.def SOURCES_FILE=signoff/power_sources.toml \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/power_sources.tcl > $(RESULTS)/power_sources.log 2>&1
+
+# Grid study: the clock-tree layout with and without Metal5 core straps, global-routed and fed at the chip's points
+GRID_STUDY = build/grid_study
+grid-study:
+	for straps in 1 0; do \
+	    results=$(GRID_STUDY)/straps_$$straps; \
+	    $(MAKE) RESULTS=$$results GRID_CORE_STRAPS=$$straps cts || exit 1; \
+	    RESULTS=$$results $(PNR_RUN) -log $$results/6_global_route.log flow/global_route.tcl > /dev/null || exit 1; \
+	    RESULTS=$$results POWER_SOURCES=signoff/power_sources.toml $(PNR_RUN) -log $$results/6_ir_drop.log \
+	        flow/ir_drop.tcl > /dev/null || exit 1; \
+	    grep -h 'overflow\|ir_drop:\|Worstcase voltage\|Average IR' $$results/6_global_route.log $$results/6_ir_drop.log; \
+	done
 
 # Router violations and slack of the routed flow, held to signoff/pending
 check-route: $(RESULTS)/7_route.odb
