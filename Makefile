@@ -113,10 +113,15 @@ doc/layout_routed.png: $(RESULTS)/final.def flow/picture.tcl
 	PICTURE_DEF=$(RESULTS)/final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(RESULTS)/picture.log 2>&1
 
-# Hand-off views: GDS, abstract LEF, netlist, constraints, and SPEF and a timing model at each corner. The kit's
-# extraction rules are nominal, so the slow and fast SPEF scale capacitance by 1.12 and 0.88.
+# Hand-off views: GDS, abstract LEF, netlist, constraints, pin order, slice script, and SPEF and a timing model at
+# each corner. The kit's extraction rules for OpenROAD are nominal alone, so the extractor scales the slow and fast
+# corner by the factors below (resistance, coupling and ground capacitance), the median ratios of the kit's maximum
+# and minimum rules to its nominal ones.
 HANDOFF_DIR = build/handoff
 HANDOFF_SDC = $(HANDOFF_DIR)/$(DESIGN)_model.sdc
+HANDOFF_RC_SLOW = 1.17 1.11 1.15
+HANDOFF_RC_FAST = 0.83 0.89 0.85
+HANDOFF_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 handoff: $(RESULTS)/final.gds
 	rm -rf $(HANDOFF_DIR)
@@ -126,21 +131,59 @@ handoff: $(RESULTS)/final.gds
 	cp $(SDC_FUNC) $(HANDOFF_DIR)/$(DESIGN)_func.sdc
 	cp $(SDC_SHIFT) $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
 	cp flow/slices.tcl $(HANDOFF_DIR)/$(DESIGN)_slices.tcl
-	PIN_ORDER_FILE=$(HANDOFF_DIR)/$(DESIGN)_pins.csv openroad -no_init -no_splash -threads $(THREADS) -exit \
-	    flow/pin_order.tcl > $(HANDOFF_DIR)/pin_order.log 2>&1
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF_SDC)
-	HANDOFF_DIR=$(HANDOFF_DIR) openroad -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl \
-	    > $(HANDOFF_DIR)/extract.log 2>&1
-	sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' $(HANDOFF_DIR)/$(DESIGN)_nominal.spef > $(HANDOFF_DIR)/$(DESIGN)_slow.spef
-	sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' $(HANDOFF_DIR)/$(DESIGN)_nominal.spef > $(HANDOFF_DIR)/$(DESIGN)_fast.spef
-	grep -q '^\*C_UNIT 1.12 PF' $(HANDOFF_DIR)/$(DESIGN)_slow.spef
+	PIN_ORDER_FILE=$(HANDOFF_DIR)/$(DESIGN)_pins.csv $(HANDOFF_RUN) flow/pin_order.tcl > $(HANDOFF_DIR)/pin_order.log 2>&1
+	grep -v '^set_driving_cell\|^set_load' $(SDC_FUNC) > $(HANDOFF_SDC)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RC_SLOW='$(HANDOFF_RC_SLOW)' HANDOFF_RC_FAST='$(HANDOFF_RC_FAST)' \
+	    $(HANDOFF_RUN) flow/extract.tcl > $(HANDOFF_DIR)/extract.log 2>&1
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_CORNER=slow HANDOFF_CELL_LIB=$(CELL_SLOW_LIB) \
-	    HANDOFF_SRAM_LIB=$(SRAM_SLOW_LIB) openroad -no_init -no_splash -threads $(THREADS) -exit flow/handoff.tcl \
-	    > $(HANDOFF_DIR)/handoff_slow.log 2>&1
+	    HANDOFF_SRAM_LIB=$(SRAM_SLOW_LIB) $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_slow.log 2>&1
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_CORNER=fast HANDOFF_CELL_LIB=$(CELL_FAST_LIB) \
-	    HANDOFF_SRAM_LIB=$(SRAM_FAST_LIB) openroad -no_init -no_splash -threads $(THREADS) -exit flow/handoff.tcl \
-	    > $(HANDOFF_DIR)/handoff_fast.log 2>&1
+	    HANDOFF_SRAM_LIB=$(SRAM_FAST_LIB) $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_fast.log 2>&1
 	ls $(HANDOFF_DIR)
+
+# Hand-off checks on the views in HANDOFF_DIR, each with its whole log in HANDOFF_CHECKS. ABSTRACT_FAULT and
+# TIMING_FAULT spoil a copy of a view, which must fail.
+HANDOFF_CHECKS = $(HANDOFF_DIR)/checks
+ABSTRACT_FAULT ?=
+TIMING_FAULT ?=
+# Both views are timed at an ideal input edge, where the model's scalar setup and hold arcs were taken, so those
+# agree to the Liberty's rounding. Clock-to-output is interpolated at the 10 fF port load between table points of 1
+# and 23.4 fF, and the tables' curvature bounds that error by 2.2 ps (slow) and 1.1 ps (fast).
+TIMING_TOLERANCE = 0.003
+# The asynchronous resets are bounded by set_max_delay -ignore_clock_latency, which a model arc can't express: their
+# arcs count from the clock port and hold the tree's latency, so they are listed and not compared.
+TIMING_UNCOMPARED = rst_n ring_rst_n
+HANDOFF_CHECK_SETTINGS = DESIGN=$(DESIGN) HANDOFF_DIR=$(HANDOFF_DIR) SCRATCH_DIR=$(HANDOFF_CHECKS) \
+    TIMING_TOLERANCE=$(TIMING_TOLERANCE) TIMING_UNCOMPARED='$(TIMING_UNCOMPARED)' TIMING_FAULT='$(TIMING_FAULT)'
+
+.PHONY: check-handoff-abstract check-handoff-timing
+
+# Abstract against the pin order and the layer plan
+check-handoff-abstract:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@ABSTRACT_LEF=$(HANDOFF_DIR)/$(DESIGN).lef PIN_ORDER_FILE=$(HANDOFF_DIR)/$(DESIGN)_pins.csv \
+	    SCRATCH_DIR=$(HANDOFF_CHECKS) ABSTRACT_FAULT='$(ABSTRACT_FAULT)' \
+	    openroad -no_init -no_splash -threads 1 -exit tests/check_abstract.tcl > $(HANDOFF_CHECKS)/abstract.log 2>&1; \
+	    status=$$?; grep -v '^\[INFO ' $(HANDOFF_CHECKS)/abstract.log; exit $$status
+
+# Each corner's model in a wrapper, then flat timing of the netlist with that corner's SPEF, both with the functional
+# constraints
+define handoff_timing
+	$(HANDOFF_CHECK_SETTINGS) TIMING_CORNER=$(1) TIMING_VIEW=model sta -no_init -no_splash -exit \
+	    tests/check_handoff_timing.tcl > $(HANDOFF_CHECKS)/timing_model_$(1).log 2>&1 && \
+	$(HANDOFF_CHECK_SETTINGS) TIMING_CORNER=$(1) TIMING_VIEW=flat TIMING_CELL_LIB=$(2) TIMING_SRAM_LIB=$(3) \
+	    sta -no_init -no_splash -exit tests/check_handoff_timing.tcl > $(HANDOFF_CHECKS)/timing_flat_$(1).log 2>&1 \
+	    || status=1; grep -h '^fault\|^model\|^slow\|^fast\|^PASS\|^FAIL\|^Error' \
+	    $(HANDOFF_CHECKS)/timing_model_$(1).log $(HANDOFF_CHECKS)/timing_flat_$(1).log
+endef
+
+check-handoff-timing:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@rm -f $(HANDOFF_CHECKS)/timing_*.log $(HANDOFF_CHECKS)/model_slack_*.tsv
+	@status=0; \
+	    $(call handoff_timing,slow,$(CELL_SLOW_LIB),$(SRAM_SLOW_LIB)); \
+	    $(call handoff_timing,fast,$(CELL_FAST_LIB),$(SRAM_FAST_LIB)); \
+	    exit $$status
 
 # Sign-off's feed points, from the routed grid
 power-sources: $(RESULTS)/final.def flow/power_sources.tcl

@@ -15,11 +15,12 @@ if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
 }
 
-# Parasitics of this corner, which the Makefile scales from the nominal extraction
+# Parasitics of this corner, from flow/extract.tcl
 read_spef $views/$::env(DESIGN)_$corner.spef
 
 # Timing model
-# The constraints come without their port drivers, since a driver's cell would count into every arc of the model.
+# The constraints come without their port drivers and loads, since a driver's cell would count into every arc of
+# the model and a load at the outputs would shift every output table by its value.
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 write_timing_model -library_name $::env(DESIGN)_$corner $views/$::env(DESIGN)_$corner.lib
