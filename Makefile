@@ -18,7 +18,7 @@ export DESIGN LANES THREADS PLATFORM_DIR RESULTS RTL_FILES SDC_FUNC SDC_SHIFT PL
 export $(FLOW_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) \
     $(CTS_SETTINGS) $(ROUTE_SETTINGS)
 
-.PHONY: synth floorplan scan pdn place cts route final gds check-floorplan check-route power-sources grid-study handoff picture clean FORCE \
+.PHONY: synth floorplan scan pdn place cts route final gds check-floorplan check-route power-sources grid-study report-scan-enable handoff picture clean FORCE \
     ci model-test fpu-check reference-check bench early signoff
 
 synth: $(RESULTS)/1_synth.v
@@ -69,21 +69,21 @@ $(RESULTS)/4_pdn.odb: $(RESULTS)/4_pdn.sum
 
 # Placement and scan stitching
 $(RESULTS)/5_place.sum: $(RESULTS)/4_pdn.odb FORCE
-	$(call input_sum,$< flow/place.tcl flow/slices.tcl flow/scan_stitch.tcl $(SDC_FUNC) $(ESTIMATE_HOOK),$(FLOW_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS))
+	$(call input_sum,$< flow/place.tcl flow/scan_enable_budget.tcl flow/slices.tcl flow/scan_stitch.tcl $(SDC_FUNC) $(ESTIMATE_HOOK),$(FLOW_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS))
 
 $(RESULTS)/5_place.odb: $(RESULTS)/5_place.sum
 	$(PLACE_RUN) -log $(RESULTS)/5_place.log flow/place.tcl > /dev/null
 
 # Clock tree and repair
 $(RESULTS)/6_cts.sum: $(RESULTS)/5_place.odb FORCE
-	$(call input_sum,$< flow/cts.tcl $(SDC_FUNC) $(ESTIMATE_HOOK),$(FLOW_SETTINGS) $(CTS_SETTINGS))
+	$(call input_sum,$< flow/cts.tcl flow/scan_enable_budget.tcl $(SDC_FUNC) $(ESTIMATE_HOOK),$(FLOW_SETTINGS) $(CTS_SETTINGS))
 
 $(RESULTS)/6_cts.odb: $(RESULTS)/6_cts.sum
 	$(CTS_RUN) -log $(RESULTS)/6_cts.log flow/cts.tcl > /dev/null
 
 # Routing
 $(RESULTS)/7_route.sum: $(RESULTS)/6_cts.odb FORCE
-	$(call input_sum,$< flow/route.tcl $(SDC_FUNC) $(ESTIMATE_HOOK) $(ROUTED_REPAIR_HOOK),$(FLOW_SETTINGS) $(ROUTE_SETTINGS))
+	$(call input_sum,$< flow/route.tcl flow/scan_enable_budget.tcl $(SDC_FUNC) $(ESTIMATE_HOOK) $(ROUTED_REPAIR_HOOK),$(FLOW_SETTINGS) $(ROUTE_SETTINGS))
 
 $(RESULTS)/7_route.odb: $(RESULTS)/7_route.sum
 	$(ROUTE_RUN) -log $(RESULTS)/7_route.log flow/route.tcl > /dev/null
@@ -199,8 +199,19 @@ grid-study:
 	    RESULTS=$$results $(PNR_RUN) -log $$results/6_global_route.log flow/global_route.tcl > /dev/null || exit 1; \
 	    RESULTS=$$results POWER_SOURCES=signoff/power_sources.toml $(PNR_RUN) -log $$results/6_ir_drop.log \
 	        flow/ir_drop.tcl > /dev/null || exit 1; \
-	    grep -h 'overflow\|ir_drop:\|Worstcase voltage\|Average IR' $$results/6_global_route.log $$results/6_ir_drop.log; \
+	    grep -hi 'overflow\|ir_drop:\|Worstcase voltage\|Average IR' $$results/6_global_route.log $$results/6_ir_drop.log; \
 	done
+
+# Scan enable tree in shift mode, on the parasitics of the last whole sign-off run
+SIGNOFF_PARASITICS = build/signoff/$(DESIGN)/parasitics
+report-scan-enable:
+	REPORT_CORNER=slow REPORT_SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef REPORT_CELL_LIB=$(CELL_SLOW_LIB) \
+	    REPORT_SRAM_LIB=$(SRAM_SLOW_LIB) openroad -no_init -no_splash -threads $(THREADS) -exit \
+	    flow/scan_enable_report.tcl > $(RESULTS)/scan_enable_slow.rpt 2>&1
+	REPORT_CORNER=fast REPORT_SPEF=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef REPORT_CELL_LIB=$(CELL_FAST_LIB) \
+	    REPORT_SRAM_LIB=$(SRAM_FAST_LIB) openroad -no_init -no_splash -threads $(THREADS) -exit \
+	    flow/scan_enable_report.tcl > $(RESULTS)/scan_enable_fast.rpt 2>&1
+	grep -h -A8 '^scan_en at\|^Endpoint' $(RESULTS)/scan_enable_slow.rpt $(RESULTS)/scan_enable_fast.rpt
 
 # Router violations and slack of the routed flow, held to signoff/pending
 check-route: $(RESULTS)/7_route.odb
@@ -231,13 +242,15 @@ early: $(RESULTS)/5_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/5_place.def --out build/signoff/early
 
 # The whole sign-off: the flow from a clean checkout to GDS, the command, and the project's own checks. Every part
-# runs, and the target fails if any of them failed.
+# runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv,
+# for a layout that moves them.
+SIGNOFF_ARGS =
 signoff:
 	rm -rf $(RESULTS)
 	$(MAKE) gds power-sources
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
-	for check in check-floorplan check-route check-slices check-clock scan-check reset-check equivalence; do \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
+	for check in check-floorplan check-route check-slices check-clock scan-check reset-check equivalence report-scan-enable; do \
 	    $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

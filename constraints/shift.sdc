@@ -25,8 +25,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The tester holds the scan enable high and bypasses the reset synchronizers for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
+# The tester bypasses the reset synchronizers for the whole test. scan_en stays free and is timed as an input below,
+# so that its tree and the turn from shift to capture are checked.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Port drivers and loads
@@ -69,6 +69,16 @@ set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+
+# Scan enable, to the flops of both clocks
+set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival ring_clk] -max [expr {0.50 * $ring_period}] -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0.0 -add_delay [get_ports scan_en]
+# Each clock's flops take scan_en against their own clock. Its budget against the other clock would reach them as a
+# crossing, which the one tester edge is not, so those two pairs get no check.
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 
 # Core reset
 set async_bound 6.45

@@ -37,6 +37,7 @@ report_clock_latency -digits 3 > $results/6_cts_latency.rpt
 # scan_en and scan_mode are free during repair, so that the shift paths get hold repair and the reset's bypass in
 # scan mode gets its bound of one core period.
 unset_case_analysis [get_ports {scan_en scan_mode}]
+source flow/scan_enable_budget.tcl
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)

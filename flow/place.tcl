@@ -46,6 +46,7 @@ source flow/scan_stitch.tcl
 # scan_en and scan_mode are held at 0 for functional timing. A port under case analysis gets no buffer, and its net
 # keeps all its loads in repair, so the hold is lifted while the port buffers and the scan enable's tree go in.
 unset_case_analysis [get_ports {scan_en scan_mode}]
+source flow/scan_enable_budget.tcl
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 estimate_parasitics -placement
 repair_design

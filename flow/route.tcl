@@ -28,6 +28,7 @@ report_worst_slack -min -digits 3
 # Repair on global routes, with the nets that it changes routed again
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
+source flow/scan_enable_budget.tcl
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
@@ -54,15 +55,35 @@ detailed_route -output_drc $results/7_route_drc.rpt -bottom_routing_layer Metal1
 # Repair on extracted wires, where the tool has it; scan_en and scan_mode are free as above
 if {$::env(ROUTED_REPAIR_HOOK) ne ""} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
+    source flow/scan_enable_budget.tcl
     source $::env(ROUTED_REPAIR_HOOK)
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 check_antennas -report_file $results/7_route_antenna.rpt
 
+# Sign-off's corner sets
+# Sign-off times the slow corner on the nominal extraction with 12% more capacitance and the fast corner with 12%
+# less. The flow's repair sees the nominal alone, so its last slacks are read again on the same two sets.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_spef $results/7_route_nominal.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set spef $results/7_route_$corner.spef
+    exec sed "s/^\\*C_UNIT 1 PF$/*C_UNIT $scale PF/" $results/7_route_nominal.spef > $spef
+    if {[catch {exec grep -q "^\\*C_UNIT $scale PF$" $spef}]} {
+        error "no capacitance unit of $scale in $spef"
+    }
+    read_spef -corner $corner $spef
+}
+read_sdc $::env(SDC_FUNC)
+
 # Worst slacks, which CI holds to zero unless signoff/pending lists the miss
 sta::redirect_file_begin $results/7_route_slack.rpt
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+sta::redirect_file_end
+sta::redirect_file_begin $results/7_route_paths.rpt
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
 sta::redirect_file_end
 
 write_def $results/7_route.def

@@ -90,20 +90,28 @@ PORT_BUFFER = sg13g2_buf_4
 SLICE_PLACEMENT = 1
 SLICE_REGISTERS = ^(lane|stage)[0-9]+_
 PLACE_SETTINGS = SIGNAL_LAYERS LAYER_ADJUSTMENTS PLACE_DENSITY PLACE_TIMING_DRIVEN PORT_BUFFER SLICE_PLACEMENT SLICE_REGISTERS \
+    SCAN_ENABLE_BUDGET \
     SRAM MACRO_HALO LANE_STAGES
 
 # Clock tree
 # Leaf clusters hold 8 sinks, the kit's fanout limit. Repair aims past zero by the margins, which cover the step from
 # estimated to extracted wires; the hold margin also covers the SRAM inputs, whose fast-corner hold times are long.
+# Repair sees the nominal extraction, where sign-off's fast corner has 12% less capacitance, and its working parasitics
+# read kinder than a fresh extraction. On the r2 layout the worst SRAM input held +0.082 ns in the flow and +0.030 at
+# sign-off (31 ps from capacitance, 21 from the working parasitics), so the hold margin carries those 52 ps.
+# The setup margin carries sign-off's 12% more capacitance at the slow corner in the same way. With 0.1 ns, a weak
+# gate into a long wire read +0.126 ns in repair and -0.110 ns on that corner's set.
 CTS_ROOT_BUFFER = sg13g2_buf_16
 CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_MAX_SKEW = 0.15
-SETUP_MARGIN = 0.1
-HOLD_MARGIN = 0.08
+SETUP_MARGIN = 0.25
+HOLD_MARGIN = 0.14
+# The scan enable tree's time in shift mode: the 40 ns shift period less the scan ports' input budget of 50%
+SCAN_ENABLE_BUDGET = 20.0
 CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN \
-    SIGNAL_LAYERS LAYER_ADJUSTMENTS DONT_USE
+    SCAN_ENABLE_BUDGET SIGNAL_LAYERS LAYER_ADJUSTMENTS DONT_USE
 
 # Routing
 CLOCK_LAYERS = Metal2-Metal5
@@ -112,7 +120,7 @@ ANTENNA_MARGIN = 10
 # Fill without decap cells, which break the Metal1 rules
 FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 ROUTE_SETTINGS = SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS SETUP_MARGIN \
-    HOLD_MARGIN DONT_USE
+    HOLD_MARGIN SCAN_ENABLE_BUDGET DONT_USE
 
 # Pictures
 PICTURE_WIDTH = 1600
