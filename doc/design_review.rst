@@ -150,3 +150,81 @@ Second review
        removal checks to every flop.
      - Static timing at sign-off (recovery and removal). Bench run
        reset_core (event list intact after a reset in mid-walk).
+
+Layout review
+-------------
+
+The frozen layout of sign-off runs r1 and r2 was reviewed against the
+requirements and the plan. Each row gives the finding, the fix at its cause
+and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Finding
+     - Fix
+     - Covered by
+   * - L1
+     - low
+     - The plan gave the block as about 105,000 cells and nine 256x64 SRAMs
+       (0.84 mm2), with a lane busy 24 of 310 cycles. Those are the two-lane
+       figures. The interface spoke of both lanes' arc queues. The block is
+       built at ``LANES`` = 1 with seven SRAMs (0.65 mm2) and a lane busy 48
+       of 310 cycles.
+     - The plan, the interface and the README describe the one-lane design
+       as built. Two-lane figures stay only where they show how ``LANES``
+       sets the size.
+     - RTL freeze record and the first synthesis record.
+   * - L2
+     - medium
+     - The slice check held each bit to its site by rows only. A bit moved
+       5 row heights (18.90 um) along its row passed on the r2 layout.
+     - The check holds each bit within two row heights (7.56 um) of its site
+       in x and in y, and reports the worst of each with its instance. The
+       plan states the rule.
+     - ``make check-slices`` on the routed layout, and its fault ``column``
+       failing (layout checks record, slice check).
+   * - L3
+     - medium
+     - ``scan_en`` was under case analysis in both modes, so the path from
+       the port through its buffer tree to about 18,700 scan enable pins was
+       timed in no mode, and the port budget of ``scan_*`` never applied.
+     - In shift mode ``scan_en`` is an input with the ``scan_*`` budget of
+       50% of the shift period against both clocks, so its tree and the turn
+       from shift to capture are timed. ``scan_mode`` stays constant.
+     - Sign-off's shift mode, and ``make report-scan-enable`` with the
+       tree's worst arrival and slack (sign-off run record).
+   * - L4
+     - medium
+     - Sign-off read +0.030 ns of hold at the fast corner where the flow had
+       repaired to +0.082 ns. Sign-off's fast corner uses the nominal
+       extraction with 12% less capacitance, which the flow's repair never
+       saw (31 ps on the worst path, a capacitive SRAM data input), and the
+       repair's working parasitics read 21 ps kinder than a fresh
+       extraction.
+     - The flow reads its last slacks on sign-off's two corner sets, so the
+       flow and sign-off agree, and the hold margin rises from 0.08 to 0.14
+       ns to carry the 52 ps.
+     - Routed flow report ``7_route_slack.rpt`` and check-route, and the five
+       worst setup and hold paths in the sign-off run record.
+   * - L5
+     - low
+     - The core grid's Metal5 straps ran along the Metal1 rails and met none
+       of them, so over the logic they only tied TopMetal1 straps together,
+       at about 8% of Metal5's tracks.
+     - Metal5 straps stand over the SRAMs only. The straps had carried 0.3
+       mA of about 143 mA, and without them global-route overflow fell from
+       1,750 to 1,421.
+     - Grid study g1, and sign-off's grid and static drop checks.
+   * - L6
+     - low
+     - The freeze synthesis warned of three reads that could pass the end of
+       an array at ``LANES`` = 1 (the lane merges of the playback streamer
+       and the history recorder, and the five-entry prefetch queue).
+     - Each such read selects its entry by compare, so no index passes the
+       end of its array at any ``LANES``. Synthesis gives no such warning.
+     - Synthesis log, the equivalence proof of the routed netlist, and the
+       bench with coverage and mutants in the sign-off run.

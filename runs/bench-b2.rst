@@ -152,6 +152,19 @@ Two survivors stay, and we found no legal input that shows either.
   again at a later strobe. That strobe comes at least 128 cycles on, after
   every word in flight at the contact change has written back.
 
+After the array index fix of the layout review, the mutant draw changed and
+a third survivor came in (28 of 30 caught, still above the bar of 26; control
+19 of 20, one proved equivalent).
+
+* All modules, 14: the prefetch queue's ``full`` stuck at 0. The streamer
+  reads an SRAM only while fewer than five reads are outstanding, and the
+  samples in the queue plus the reads in flight always equal that count, so
+  the five-entry queue is never pushed while full and no port can show the
+  mutant. The bench may not reach inside the design (sign-off's design check
+  fails ``bench/inside`` on a hierarchical reference), and the flattened
+  netlist that sign-off mutates keeps no ``full`` net to observe, so a
+  white-box check was tried in a scratch copy and not kept.
+
 Coverage passes without exclusions. What stays uncovered is the lane round
 robin of the recorder and the streamer, which one lane never reaches, the
 ``scan_mode`` reset bypass, the saturation of the 16-bit counts (65,535
