@@ -1,0 +1,433 @@
+HOMER-AME integration notes
+===========================
+
+HOMER-AME is one flat ``homer_ame`` block on IHP SG13G2, built with one arc
+lane. It sits in the simulation strip between the network solver and the
+amplifier interface. Every 2 us step the solver sends each pole's Thevenin
+equivalent over the north edge and takes its arc current back 27 cycles
+later. The amplifier interface sends the relay's trip and close inputs and
+takes the playback stream on the south edge, and the host reaches every
+register and memory over the configuration ring on the west edge.
+
+The block is not signed off yet. Its last whole sign-off run, sign-off r2,
+ended in ``SIGNOFF OPEN`` on the step goal alone, whose locked figure was then
+the two-lane one of 59 cycles. The limit is now 83 cycles at one lane, against
+74 measured. Since r2 the RTL's array reads, the power grid and the shift-mode
+constraints have changed (see the design review, section Layout review), so
+the next whole run builds a new layout. The views of hand-off h1 are built
+from the r2 layout. Figures marked "to be renewed" below are replaced by that
+next run. The floorplan and the pin order have not changed since r2.
+
+Outline and neighbours
+----------------------
+
+The die is 4205.76 x 1058.40 um (4.451 mm\ :sup:`2`) around a core of
+4200.96 x 1050.84 um, fixed at RTL freeze from 113,955 synthesized cells at
+61.96% starting utilization (rtl-freeze). The core lies 2.40 um inside the
+die on the west and east edges and one row, 3.78 um, on the north and south
+edges. Routed, the cells and SRAMs take 65.9% of the core without fill
+(layout checks). Every place below is given from the die's lower left
+corner.
+
+The network solver abuts the north edge and the amplifier interface lies to
+the south. On the west edge the block connects to the previous and next
+slave of the configuration ring and to the tester's scan ports. The east
+edge has no pins, and the specification names no neighbour there.
+
+Pin order
+---------
+
+The block has 265 signal pins. ``make handoff`` writes them as the pin order
+view ``build/handoff/homer_ame_pins.csv``, one line a pin with its edge, its
+place along the edge in um, its layer and its direction. The abstract carries
+the same shapes. The floorplan script places each group as one row in the
+order below, centred in its gap. Places are the pin centres in the abstract of
+hand-off h1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer, pitch
+     - Group, in order
+     - Pins
+     - Place (um)
+   * - north
+     - Metal4, 0.96 um
+     - ``sol_step``, ``sol_in_valid``, ``sol_in_pole``, ``sol_in_volt``,
+       ``sol_in_res``, ``sol_out_valid``, ``sol_out_pole``, ``sol_out_cur``,
+       each bus from bit 0 west to east
+     - 111
+     - x 1592.64 to 1698.24
+   * - north
+     - Metal4, 0.96 um
+     - ``clk``, ``rst_n``, in the gap between the two parameter SRAMs
+     - 2
+     - x 2514.24 and 2515.20
+   * - south
+     - Metal4, 0.96 um
+     - ``amp_trip``, ``amp_close``, ``amp_pb_ready``, ``amp_pb_valid``,
+       ``amp_pb_data``, each bus from bit 0 west to east
+     - 98
+     - x 1588.80 to 1681.92
+   * - west
+     - Metal3, 2.52 um
+     - from north to south ``ring_clk``, ``ring_rst_n``, ``ring_frame_in``,
+       ``ring_din``, ``ring_frame_out``, ``ring_dout``, ``scan_en``,
+       ``scan_mode``, then ``scan_in[n]`` and ``scan_out[n]`` in pairs for
+       n = 0 to 15, each bus from bit 0 north to south
+     - 54
+     - y 594.72 down to 461.16
+
+Metal4 pins are 0.20 um wide and reach 0.72 um into the block, and Metal3
+pins are 0.20 um tall and reach 0.72 um in. The solver and amplifier gaps sit
+at the lane's west end, next to the control region. The west pins lie
+between the two SRAM rows.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Reaches
+   * - ``clk``
+     - 155 MHz, 6.45 ns
+     - 40 ns
+     - everything but the ring side of the ring slave, SRAMs included
+   * - ``ring_clk``
+     - 25 MHz, 40 ns
+     - 40 ns
+     - the ring side of the ring slave, 168 registers
+
+The two clocks are asynchronous. The only crossing is the ring slave's
+request and acknowledge handshake through two-flop synchronizers, bounded to
+one core period. Both modes take 0.2 ns setup and 50 ps hold uncertainty and
+a 5% derate on cell and wire delays.
+
+The table gives the insertion delay from the clock port to the registers
+(mean, with the spread in parentheses) and the offsets of the port registers
+from that mean, on the routed layout of the layout checks. That check used
+one nominal extraction for both corners, so its figures are estimates.
+In sign-off r2 the clock check passed, and our routed clock check read port
+register offsets of -0.058 to +0.061 ns on ``clk``. Sign-off's own insertion delays are not
+recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, sinks
+     - Slow (ns)
+     - Fast (ns)
+     - Port register offsets, slow / fast (ns)
+     - Offset limit of sign-off
+   * - ``clk``, 18,554 registers
+     - 1.768 (1.676 to 1.834)
+     - 0.874 (0.797 to 0.948)
+     - -0.085 to +0.053 / -0.058 to +0.061, 249 registers
+     - 0.300 ns
+   * - ``clk``, 7 SRAMs
+     - 1.715 (1.672 to 1.744)
+     - 0.856 (0.819 to 0.907)
+     -
+     -
+   * - ``ring_clk``, 168 registers
+     - 0.831 (0.827 to 0.839)
+     - 0.420 (0.414 to 0.434)
+     - -0.002 to +0.004 / -0.002 to +0.015, 20 registers
+     - 0.800 ns
+
+Every port budget counts from the mean clock arrival at the block's
+registers, and leaves the neighbour a share of the period for its own
+clock-to-output, wire and setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+     - Outside (functional)
+     - Outside (shift)
+   * - ``sol_*``
+     - ``clk``
+     - 40%
+     - 2.58 ns
+     - 16 ns
+   * - ``amp_*``
+     - ``clk``
+     - 45%
+     - 2.90 ns
+     - 18 ns
+   * - ``ring_*``, and ``scan_in[15]`` and ``scan_out[15]``
+     - ``ring_clk``
+     - 50%
+     - 20 ns
+     - 20 ns
+   * - ``scan_in``, ``scan_out`` of chains 0 to 14
+     - ``clk``
+     - 50%
+     - 3.225 ns
+     - 20 ns
+
+These budgets assume that the chip's tree clocks the neighbours' registers
+at the mean arrival at the block's registers, that is, one insertion delay
+after the block's ``clk`` pin at each corner. The minimum delays are 0, so
+the block's hold checks assume that no neighbour output changes before that
+instant. Sign-off times the ports with a ``sg13g2_buf_4`` driver at every
+input and 10 fF at every output, and holds output edges to 0.4 ns. The
+timing models count their arcs from the clock pins, so they hold the
+insertion delay. In sign-off r2 the worst setup slack at the slow corner was
++0.166 ns in the functional mode and +1.325 ns in the shift mode, and the
+worst hold slack +0.030 ns at the fast corner in both.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Sampled by
+     - Clears
+     - Minimum length
+   * - ``rst_n``
+     - ``clk``, two flops, and the ring side's copy of the core reset
+     - the core, with the lanes, sequencer, recorder, streamer and registers
+     - 320 ns, with both clocks running
+   * - ``ring_rst_n``
+     - ``ring_clk``, two flops
+     - the ring slave
+     - 320 ns, with both clocks running
+
+Both resets are active low. 320 ns is 8 ``ring_clk`` cycles and 50 ``clk``
+cycles, and covers both synchronizers, the ring side's copy of the core reset
+and one handshake. No order is required. At power-up both are held low
+together, and each may also be asserted alone. During a core reset alone the
+ring slave keeps passing frames and answers with ``CORE_RESET``. A ring reset
+alone leaves the core and its traffic running. Memory contents survive every
+reset. The solver ports, relay inputs and strobe accept their first word at
+the third rising edge of ``clk`` after ``rst_n`` rises, and the ring takes its
+first frame byte at the third rising edge of ``ring_clk`` after
+``ring_rst_n`` rises (see the interface document, section Resets).
+
+The reset pins may be driven asynchronously. Each is bounded to 6.45 ns from
+its pin and has no hold check. ``scan_mode`` bypasses both synchronizers, so
+it must be low in functional mode.
+
+Supply and power grid
+---------------------
+
+The block has one supply, VDD and VSS. The SRAMs' array supply is on VDD.
+The supply pins are vertical TopMetal1 straps over the full core height, a
+VSS and VDD pair every 75.6 um.
+
+Inside, Metal1 rails of 0.44 um run along the rows and reach the TopMetal1
+straps through stacked vias. Metal5 straps of 2.0 um at 15.0 um pitch run
+east to west over the SRAMs only, where they cross the SRAMs' upright Metal4
+supply pins and tie them to TopMetal1. There are no Metal5 straps over the
+logic (grid study g1).
+
+TopMetal2 is the chip's. The block has no shape on TopVia2 or TopMetal2, and
+its abstract no obstruction there. Sign-off assumes that the chip feeds the
+block from east-west TopMetal2 straps, one VDD and one VSS every 75.6 um, at
+the places below, and places a TopVia2 where each crosses a TopMetal1 strap of
+its net. Each crossing is an ideal source in sign-off's static analysis, so
+the drop up to the crossings is the chip's. The chip's straps must lie on
+these places, or feed the block at least as densely. The block's straps are
+4.0 um wide, sign-off assumes no width for the chip's, and k counts from 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Block's TopMetal1 straps, x (um)
+     - Chip's TopMetal2 straps, y (um)
+     - Feed points
+   * - VSS
+     - 56, at 21.3 + 75.6 k up to 4179.3, from y 3.15 to 1054.84
+     - 14, at 56.7 + 75.6 k up to 1039.5
+     - 784
+   * - VDD
+     - 55, at 59.1 + 75.6 k up to 4141.5, from y 3.56 to 1054.84
+     - 14, at 18.9 + 75.6 k up to 1001.7
+     - 770
+
+The specification allows 3% static drop on each rail for the chip and the
+block together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop
+     - Left to the chip
+     - Run
+   * - VDD
+     - 0.052%
+     - 2.948%
+     - sign-off r2, to be renewed
+   * - VSS
+     - 0.059%
+     - 2.941%
+     - sign-off r2, to be renewed
+
+These figures are from the r2 grid, which still had Metal5 straps over the
+logic. Those straps carried about 0.2% of the current, and taking them out
+changed the worst drop by less than 0.03 mV on the same placement (grid study
+g1, with its own activity model), so we expect little change. The next whole
+sign-off run gives the figure of the current grid.
+
+Scan
+----
+
+The block has full scan in 16 chains. No chain mixes the clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Run
+   * - 0 to 14
+     - ``clk``
+     - one chain of 1,236 and fourteen of 1,237
+     - own checks, sign-off r2
+   * - 15
+     - ``ring_clk``
+     - 168
+     - own checks, sign-off r2
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, with no inversion. The
+tester shifts both clocks at 40 ns and holds ``scan_mode`` high for the whole
+test. ``scan_mode`` is constant in both modes of the constraints and bypasses
+the reset synchronizers. ``scan_en`` is high during shift and is also the
+test enable of every clock gate. In the shift mode it is timed as an input
+with 50% of the shift period (20 ns) against each clock's own flops, and
+functional mode holds both controls low. ``scan_out`` has no defined value
+outside scan, and the chip must not use it.
+
+The scan check shifted all 16 chains for 2,474 cycles with no wrong bit on
+the routed netlist (sign-off r2). Sign-off r2 still held ``scan_en``
+constant, so its slack in the shift mode is not yet measured by a sign-off
+run. The chain lengths are those of the r2 layout, and the next build's scan
+check gives its own.
+
+SRAMs
+-----
+
+The block holds seven RM_IHPSG13_1P_256x64_c2_bm_bist, 784.48 x 118.78 um
+each, 0.65 mm\ :sup:`2` together. The wrapper ties ``A_DLY`` high and holds
+the BIST port inactive, so the BIST pins are tied off inside the block and
+not reachable from outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Orientation
+     - Instances, west to east, each ending in ``u_macro``
+   * - north
+     - R0, pins facing south
+     - ``lane[0].u_arc_lane.u_param_a`` and ``u_param_b`` (parameters),
+       ``u_history_recorder.u_history_arc`` (arc history)
+   * - south
+     - MX, pins facing north
+     - ``u_fault_sequencer.u_event_list`` (event list),
+       ``u_history_recorder.u_history_contact`` (contact history),
+       ``u_playback_streamer.u_playback_0`` and ``u_playback_1`` (playback)
+
+The SRAM's Liberty limits its read data outputs to 6.4e-14 pF, which no load
+meets. Our constraints hold those 448 pins to the 0.064 pF of its delay
+tables, and chip-level timing must do the same.
+
+Metal fill and density
+----------------------
+
+The block carries filler cells, without decap cells, but no metal fill.
+Sign-off's DRC therefore did not check density (sign-off r2). The chip's fill
+covers the block's area, and density is judged on the chip.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the routed layout into
+``build/handoff``. Hand-off h1 built them from the r2 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Files
+   * - layout, abstract (supplies on TopMetal1, obstructions on Metal1 to
+       TopMetal1) and routed netlist
+     - ``homer_ame.gds``, ``homer_ame.lef``, ``homer_ame.v``
+   * - constraints of both modes, and the functional ones without port
+       drivers and loads that the timing models were written with
+     - ``homer_ame_func.sdc``, ``homer_ame_shift.sdc``, ``homer_ame_model.sdc``
+   * - parasitics at three corners and functional timing models at two
+     - ``homer_ame_{nominal,slow,fast}.spef``, ``homer_ame_{slow,fast}.lib``
+   * - pin order and slice placement script
+     - ``homer_ame_pins.csv``, ``homer_ame_slices.tcl``
+
+The routed block is extracted once with the kit's nominal rules. The slow
+and fast parasitics scale that extraction's resistance, coupling and ground
+capacitance by the median ratios of the kit's maximum and minimum rules to
+nominal, 1.17, 1.11 and 1.15 at slow and 0.83, 0.89 and 0.85 at fast
+(hand-off h1). Sign-off's own corner sets keep nominal resistance and move
+capacitance by 12%, so the hand-off's parasitics are slightly more
+pessimistic, by 17% in resistance and about 2% in capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Result, hand-off h1
+   * - ``make check-handoff-timing``
+     - every port's setup, hold and clock-to-output slack of each model
+       within 3 ps of flat timing of the netlist with that corner's SPEF
+     - pass at slow and fast, worst 0.6 ps
+   * - ``make check-handoff-abstract``
+     - every pin of the abstract on the edge, place and layer of the pin
+       order, supplies on TopMetal1 alone, nothing on TopVia2 or TopMetal2
+     - pass, 265 pins
+
+The models carry no on-chip variation, and their setup and hold arcs are
+taken at an ideal input edge. With the block's 5% derates, flat timing is
+tighter than the model by up to 0.186 ns in setup, 0.132 ns in hold and
+0.168 ns in clock-to-output at the slow corner (hand-off h1). A 5% derate on
+the model's delay arcs covers the last at chip level, not the first two, so
+the chip times the block's ports flat or keeps that much margin. There is no
+timing model of the shift mode, and ``rst_n`` and ``ring_rst_n`` are not
+compared, since their bound counts without clock latency. The mode
+constraints read the sign-off command's SDC procedures for the mean clock
+arrival (``at_mean_arrival``), so chip-level timing with them needs those
+procedures too.
+
+Estimates
+---------
+
+These figures rest on models rather than on the layout alone.
+
+* SRAM timing and power come from the SRAM's own Liberty as the kit ships it,
+  typical (1.20 V, 25 C), slow (1.08 V, 125 C) and fast (1.32 V, -55 C). The
+  fast one is paired with the cells' fast Liberty at -40 C.
+* The SRAM interior is not checked, since DRC and LVS treat the SRAMs as
+  black boxes (sign-off r2).
+* The power of 95.4 mW (sign-off r2) takes its activity from the testbench's
+  workload run, simulated without cell delays, so glitches are left out.
+* The static drop (sign-off r2) rests on that power and on ideal sources at
+  the assumed TopMetal2 crossings.
+* The insertion delays and port offsets of the layout checks use one nominal
+  extraction for both corners, and the hand-off's corner parasitics are that
+  extraction scaled (hand-off h1).
+
+Not yet measured by any recorded run are the current grid's static drop, the
+slack of ``scan_en`` in the shift mode, the chain lengths of the next build,
+sign-off's own insertion delays at its corner sets, the supply current by
+rail, and the corner at which the power figure was taken.
