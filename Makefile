@@ -202,16 +202,21 @@ grid-study:
 	    grep -hi 'overflow\|ir_drop:\|Worstcase voltage\|Average IR' $$results/6_global_route.log $$results/6_ir_drop.log; \
 	done
 
-# Scan enable tree in shift mode, on the parasitics of the last whole sign-off run
+# Scan enable tree in shift mode, on the parasitics of the last whole sign-off run, at the slow and the fast corner.
+# SCAN_ENABLE_FAULT=late spoils the port's budget, to see it fail.
 SIGNOFF_PARASITICS = build/signoff/$(DESIGN)/parasitics
+SCAN_ENABLE_FAULT ?=
+define scan_enable_corner
+	REPORT_CORNER=$(1) REPORT_SPEF=$(SIGNOFF_PARASITICS)/$(2).spef REPORT_CELL_LIB=$(3) REPORT_SRAM_LIB=$(4) \
+	    SCAN_ENABLE_FAULT=$(SCAN_ENABLE_FAULT) openroad -no_init -no_splash -threads $(THREADS) -exit \
+	    flow/scan_enable_report.tcl > $(RESULTS)/scan_enable_$(1).rpt 2>&1 || status=1; \
+	    grep '^PASS\|^FAIL\|^fault\|^scan_en at\|^Error' $(RESULTS)/scan_enable_$(1).rpt;
+endef
 report-scan-enable:
-	REPORT_CORNER=slow REPORT_SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef REPORT_CELL_LIB=$(CELL_SLOW_LIB) \
-	    REPORT_SRAM_LIB=$(SRAM_SLOW_LIB) openroad -no_init -no_splash -threads $(THREADS) -exit \
-	    flow/scan_enable_report.tcl > $(RESULTS)/scan_enable_slow.rpt 2>&1
-	REPORT_CORNER=fast REPORT_SPEF=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef REPORT_CELL_LIB=$(CELL_FAST_LIB) \
-	    REPORT_SRAM_LIB=$(SRAM_FAST_LIB) openroad -no_init -no_splash -threads $(THREADS) -exit \
-	    flow/scan_enable_report.tcl > $(RESULTS)/scan_enable_fast.rpt 2>&1
-	grep -h -A8 '^scan_en at\|^Endpoint' $(RESULTS)/scan_enable_slow.rpt $(RESULTS)/scan_enable_fast.rpt
+	@status=0; \
+	    $(call scan_enable_corner,slow,slow_1p08V_125C,$(CELL_SLOW_LIB),$(SRAM_SLOW_LIB)) \
+	    $(call scan_enable_corner,fast,fast_1p32V_m40C,$(CELL_FAST_LIB),$(SRAM_FAST_LIB)) \
+	    exit $$status
 
 # Router violations and slack of the routed flow, held to signoff/pending
 check-route: $(RESULTS)/7_route.odb
