@@ -38,27 +38,27 @@ reason = "the RTL declares the scan ports and ties scan_out low, and the flow sw
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_slave.u_frame_port.request"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "four-phase request from the ring frame port through sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_slave.u_frame_port.request_write",
         "u_ring_slave.u_frame_port.request_address", "u_ring_slave.u_frame_port.request_data"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "held stable by the ring side while its request is high, and read by the core behind the synchronized request"
 
 # Core to configuration ring: the acknowledge returns through sync_2ff, with the response held until it falls.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_slave.u_register_block.acknowledge"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "four-phase acknowledge from the core register block through sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_slave.u_register_block.response_data", "u_ring_slave.u_register_block.response_bad"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "held stable by the core while its acknowledge is high, and read by the ring side behind the synchronized acknowledge"
 
 # Resets
@@ -67,3 +67,10 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by its own reset synchronizer, and rst_n also by the ring side's copy of the core reset"
+
+# In test mode scan_mode bypasses the reset synchronizers, so both resets reach their flops straight from the pins.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers in test mode, and the tester holds both resets inactive through shift and capture"
