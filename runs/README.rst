@@ -88,3 +88,25 @@ routing. Cell area leaves out SRAMs and fill.
      - 0
      - 2.26
      - second whole sign-off run
+   * - g1
+     - 13c6b3f netlist
+     - 1
+     - clock tree and global route, two grids
+     - +0.165 / +0.199 (estimated)
+     -
+     - +0.080 / +0.081 (estimated)
+     - 1,750 / 1,421
+     -
+     -
+     - grid study, Metal5 straps over the logic or over the SRAMs only
+   * - r3
+     - 62792fb
+     - 1
+     - GDS, whole sign-off without DRC
+     - +0.205
+     - 0
+     - +0.077
+     -
+     - 0 (router)
+     -
+     - third whole sign-off run, ended before DRC reported

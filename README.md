@@ -18,32 +18,37 @@ seven 256x64 SRAMs in a 4:1 outline of 4200.96 x 1050.84 um (core).
 
 ## Status
 
-The design is not signed off. It is routed at full size and streamed to GDS,
-and its latest whole sign-off run in both modes (run r2, on the layout that
-commit 13c6b3f builds) ended in `SIGNOFF OPEN`. Every layout, timing, power,
-function, DRC and LVS check passed, as did mutants, coverage and the record
-of figures, and the project's own checks passed on the same results. The one
-open item is the step goal: its locked figure of 59 cycles is the two-lane
-one, and one lane measures 74 (see `signoff/pending`). RTL is frozen, and the
-outline with it, as the RTL freeze record in `runs/` gives.
+The design is not signed off. It is routed at full size and streamed to GDS.
+The last complete whole sign-off run, r2, ended in `SIGNOFF OPEN` on the step
+goal alone, whose limit has since been set for one lane (at most 83 cycles,
+74 measured). The layout review then changed the RTL's array reads, the
+power grid, the shift-mode constraints and the flow's margins, and run r3
+judged the new layout (commit 62792fb). r3 ended with the session before DRC
+reported, so it has no verdict. Every check that reported passed except two,
+both from timing `scan_en` in shift mode: sign-off's crossing check reads the
+scan enable's budget against two shift clocks as crossings without a bound,
+which stands in `signoff/pending` as a tool row with
+`make report-scan-enable` in its place, and the `[[crossing]]` entries now
+name shift mode too, which no whole run has judged yet. RTL is frozen, and
+the outline with it, as the RTL freeze record in `runs/` gives.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, setup | 6.45 ns, no negative slack | +0.166 ns (func), +1.325 ns (shift) | sign-off r2 |
-| Hold, every corner and mode | no negative slack | +0.030 ns, fast corner | sign-off r2 |
-| Latency, Thevenin word to current | at most 36 cycles | 27 cycles in every bench run | bench, sign-off r2 |
-| Full 48-pole step, first word to last current | at most 59 cycles (locked for two lanes) | 74 cycles at one lane, open | bench workload, sign-off r2 |
-| Static IR drop | 3% per rail | 0.052% (VDD), 0.059% (VSS), from the chip's TopMetal2 feed points | sign-off r2 |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations | sign-off r2 |
-| DRC and LVS | the kit's decks, no marker, no waiver | 0 markers (main and extra rules, density not run), LVS clean | sign-off r2 |
-| Power, workload run | | 95.4 mW | sign-off r2 |
-| Coverage, lines and branches | 90% each | 98.6% and 97.5% | sign-off r2 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off r2 |
-| Synthesized cells | about 105,000 (planned for two lanes), at most 210,000 | 113,955 at one lane | freeze synthesis |
+| Core clock, slow corner, setup | 6.45 ns, no negative slack | +0.205 ns (func), +0.198 ns (shift, the `scan_en` tree) | sign-off r3 |
+| Hold, every corner and mode | no negative slack | +0.077 ns, fast corner | sign-off r3 |
+| Latency, Thevenin word to current | at most 36 cycles | 27 cycles in every bench run | bench, sign-off r3 |
+| Full 48-pole step, first word to last current | at most 83 cycles at one lane | 74 cycles | bench workload, sign-off r3 (goals not reported) |
+| Static IR drop | 3% per rail | 0.07% (VDD), 0.04% (VSS), from the chip's TopMetal2 feed points | sign-off r3 |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations | sign-off r3 (routing) |
+| DRC and LVS | the kit's decks, no marker, no waiver | LVS clean in r3; DRC 0 markers in r2, not reported in r3 | sign-off r2, r3 |
+| Power, workload run | | 95.4 mW (r2); r3's power check passed | sign-off r2, r3 |
+| Coverage, lines and branches | 90% each | 98.6% and 97.2% | sign-off r3 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off r3 |
+| Synthesized cells | about 105,000 (planned for two lanes), at most 210,000 | 114,033 at one lane (113,955 at freeze) | synthesis of commit 62792fb |
 | Starting utilization | 62% | 62.0% at floorplan, 65.9% routed without fill | rtl-freeze, layout checks |
-| Bit slices | every lane register bit within two rows of its site | 8,914 bits, all on their sites | `make check-slices`, routed |
+| Bit slices | every lane register bit within two rows of its site | 8,914 bits, all on their sites in x and in y (r2 layout) | `make check-slices` |
 
-Sign-off's checks and their outcome are recorded in `runs/` for runs r1 and r2.
+Sign-off's checks and their outcome are recorded in `runs/` for runs r1, r2 and r3.
 The block is flat, so flat timing across a hierarchy does not apply: there is
 no hardened partition whose timing view could hide a path, and sign-off
 times every path of the one level on its extracted layout.
@@ -62,6 +67,18 @@ rest, and each was seen to fail on a spoiled input (see `runs/`).
 | Floorplan | `check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
 | Routed flow | `check-route` | router violations and slack of the flow, held to `signoff/pending` |
 | Equivalence | `equivalence` | the routed netlist proved equal to the RTL |
+| Scan enable | `report-scan-enable` | setup and hold of the `scan_en` tree in shift mode against each shift clock, on sign-off's parasitics, standing in for sign-off's open crossing item |
+
+## Open items
+
+`signoff/pending` holds one row, and its reason starts with `tool:`. In shift
+mode `scan_en` reaches the flops of both shift clocks and takes the scan
+ports' 20 ns budget against each. Sign-off's constrained check reads the two
+pairs where one clock's budget meets the other clock's flops, which the SDC
+removes as false paths, as crossings that need a bound of one core period,
+and no such bound can hold a 20 ns port budget. `make report-scan-enable`
+holds the tree against each clock in its place. Until a whole run passes with
+that row alone open, the block is not signed off.
 
 ## Documents
 
@@ -70,6 +87,7 @@ rest, and each was seen to fail on a spoiled input (see `runs/`).
   outcome where requests meet.
 - `doc/arithmetic.rst`: the number formats and the bit-exact algorithms.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
+- `doc/integration.rst`: the integration notes for the chip team.
 - `runs/`: the run table and a record of each run that decided something.
 
 ## Tools
