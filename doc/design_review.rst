@@ -195,8 +195,11 @@ and the run that shows it.
      - In shift mode ``scan_en`` is an input with the ``scan_*`` budget of
        50% of the shift period against both clocks, so its tree and the turn
        from shift to capture are timed. ``scan_mode`` stays constant.
-     - Sign-off's shift mode, and ``make report-scan-enable`` with the
-       tree's worst arrival and slack (sign-off run record).
+     - Sign-off r3's shift mode, +0.198 ns setup and +0.077 ns hold at the
+       tree's ends, and ``make report-scan-enable``. Open: sign-off's
+       constrained check reads the scan enable's budget against the other
+       shift clock as an unbounded crossing, a tool row in the pending list.
+       The tree is a chain 73 deep that uses 19.9 of its 20 ns.
    * - L4
      - medium
      - Sign-off read +0.030 ns of hold at the fast corner where the flow had
@@ -208,8 +211,9 @@ and the run that shows it.
      - The flow reads its last slacks on sign-off's two corner sets, so the
        flow and sign-off agree, and the hold margin rises from 0.08 to 0.14
        ns to carry the 52 ps.
-     - Routed flow report ``7_route_slack.rpt`` and check-route, and the five
-       worst setup and hold paths in the sign-off run record.
+     - Routed flow report ``7_route_slack.rpt`` and check-route (+0.127 ns
+       setup, +0.102 ns hold on the corner sets), and sign-off r3 (+0.205 ns
+       setup, +0.077 ns hold, the five worst paths of each in its record).
    * - L5
      - low
      - The core grid's Metal5 straps ran along the Metal1 rails and met none
