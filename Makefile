@@ -219,11 +219,11 @@ report-scan-enable:
 	    exit $$status
 
 # Router violations and slack of the routed flow, held to signoff/pending
-check-route: $(RESULTS)/7_route.odb
+check-route:
 	python3 tests/check_route.py $(RESULTS) signoff/pending
 
 # Floorplan targets on the placed design
-check-floorplan: $(RESULTS)/5_place.odb
+check-floorplan:
 	openroad -no_init -no_splash -threads $(THREADS) -exit tests/check_floorplan.tcl
 
 # Checks that CI runs, in this order: the function on the RTL, then the flow at full size through detailed routing and

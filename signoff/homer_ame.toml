@@ -74,3 +74,43 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers in test mode, and the tester holds both resets inactive through shift and capture"
+
+# Own checks, each seen to fail on a built file that a script spoils in the copy
+
+[[fault]]
+name = "slice_bit_moved_along_row"
+build = "python3 tests/faults/edit_def.py build/homer_ame/final.def --move 'u_mul_voltage.stage1_exponent.5.' 18.9 0"
+command = "make check-slices"
+says = "FAIL slices"
+needs = ["build/homer_ame/final.def", "build/homer_ame/5_place_slices.txt"]
+
+[[fault]]
+name = "parameter_sram_turned"
+build = "python3 tests/faults/edit_def.py build/homer_ame/5_place.def --orient 'u_param_a.u_macro' FN"
+command = "make check-floorplan"
+says = "FAIL sram_rows"
+needs = ["build/homer_ame/5_place.def"]
+
+[[fault]]
+name = "port_register_off_tree"
+build = "python3 tests/faults/edit_def.py build/homer_ame/6_cts.def --reconnect '^close_pin.0.._DFF' CLK clk"
+command = "make check-clock"
+says = "is not on a built tree"
+needs = ["build/homer_ame/6_cts.def"]
+release = true
+
+[[fault]]
+name = "scan_input_tied_low"
+build = "python3 tests/corrupt_netlist.py build/homer_ame/final.v build/homer_ame/final.v --tie-scan-input 'u_mul_voltage.stage1_exponent.5.'"
+command = "make scan-check"
+says = "SCAN FAIL"
+needs = ["build/homer_ame/final.v", "build/homer_ame/final.def"]
+release = true
+
+[[fault]]
+name = "reset_pin_tied_inactive"
+build = "python3 tests/corrupt_netlist.py build/homer_ame/final.v build/homer_ame/final.v --cut-reset 'u_playback_streamer.amp_pb_valid._DFF'"
+command = "make reset-check"
+says = "RESET FAIL"
+needs = ["build/homer_ame/final.v"]
+release = true

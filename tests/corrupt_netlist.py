@@ -69,6 +69,17 @@ def cut_reset(lines, found, pattern):
     return f"{name}: RESET_B moved from {old} to 1'b1"
 
 
+def tie_scan_input(lines, found, pattern):
+    """Tie one flop's scan input low, so that its chain loses every bit shifted in ahead of it."""
+    matches = [name for name in found if re.search(pattern, name)]
+    if len(matches) != 1:
+        raise SystemExit(f"{len(matches)} instances match {pattern}, one is needed: {matches[:5]}")
+    name = matches[0]
+    number, old = pin_line(lines, found[name], "SCD")
+    lines[number] = lines[number].replace(f".SCD({old})", ".SCD(1'b0)")
+    return f"{name}: SCD moved from {old} to 1'b0"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -76,6 +87,7 @@ def main():
     parser.add_argument("--skip-flop", type=int, metavar="CHAIN")
     parser.add_argument("--chain-order", metavar="FILE")
     parser.add_argument("--cut-reset", metavar="PATTERN")
+    parser.add_argument("--tie-scan-input", metavar="PATTERN")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as netlist:
@@ -87,8 +99,10 @@ def main():
         change = skip_flop(lines, found, arguments.chain_order, arguments.skip_flop)
     elif arguments.cut_reset:
         change = cut_reset(lines, found, arguments.cut_reset)
+    elif arguments.tie_scan_input:
+        change = tie_scan_input(lines, found, arguments.tie_scan_input)
     else:
-        raise SystemExit("name a fault: --skip-flop or --cut-reset")
+        raise SystemExit("name a fault: --skip-flop, --cut-reset or --tie-scan-input")
     with open(arguments.output, "w") as output:
         output.writelines(lines)
     print(f"corrupted copy {arguments.output}: {change}")
