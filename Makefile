@@ -18,7 +18,7 @@ export DESIGN LANES THREADS PLATFORM_DIR RESULTS RTL_FILES SDC_FUNC SDC_SHIFT PL
 export $(FLOW_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) \
     $(CTS_SETTINGS) $(ROUTE_SETTINGS)
 
-.PHONY: synth floorplan scan pdn place cts route final gds check-floorplan check-route power-sources grid-study report-scan-enable handoff picture clean FORCE \
+.PHONY: synth floorplan scan pdn place cts route final gds check-floorplan check-route power-sources grid-study handoff picture clean FORCE \
     ci model-test fpu-check reference-check bench early signoff
 
 synth: $(RESULTS)/1_synth.v
@@ -202,22 +202,6 @@ grid-study:
 	    grep -hi 'overflow\|ir_drop:\|Worstcase voltage\|Average IR' $$results/6_global_route.log $$results/6_ir_drop.log; \
 	done
 
-# Scan enable tree in shift mode, on the parasitics of the last whole sign-off run, at the slow and the fast corner.
-# SCAN_ENABLE_FAULT=late spoils the port's budget, to see it fail.
-SIGNOFF_PARASITICS = build/signoff/$(DESIGN)/parasitics
-SCAN_ENABLE_FAULT ?=
-define scan_enable_corner
-	REPORT_CORNER=$(1) REPORT_SPEF=$(SIGNOFF_PARASITICS)/$(2).spef REPORT_CELL_LIB=$(3) REPORT_SRAM_LIB=$(4) \
-	    SCAN_ENABLE_FAULT=$(SCAN_ENABLE_FAULT) openroad -no_init -no_splash -threads $(THREADS) -exit \
-	    flow/scan_enable_report.tcl > $(RESULTS)/scan_enable_$(1).rpt 2>&1 || status=1; \
-	    grep '^PASS\|^FAIL\|^fault\|^scan_en at\|^Error' $(RESULTS)/scan_enable_$(1).rpt;
-endef
-report-scan-enable:
-	@status=0; \
-	    $(call scan_enable_corner,slow,slow_1p08V_125C,$(CELL_SLOW_LIB),$(SRAM_SLOW_LIB)) \
-	    $(call scan_enable_corner,fast,fast_1p32V_m40C,$(CELL_FAST_LIB),$(SRAM_FAST_LIB)) \
-	    exit $$status
-
 # Router violations and slack of the routed flow, held to signoff/pending
 check-route:
 	python3 tests/check_route.py $(RESULTS) signoff/pending
@@ -255,7 +239,7 @@ signoff:
 	$(MAKE) gds power-sources
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
-	for check in check-floorplan check-route check-slices check-clock scan-check reset-check equivalence report-scan-enable; do \
+	for check in check-floorplan check-route check-slices check-clock scan-check reset-check equivalence; do \
 	    $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -70,15 +70,11 @@ set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
 
-# Scan enable, to the flops of both clocks
+# Scan enable
+# The tester shifts both domains from one 25 MHz clock, so scan_en takes its budget against clk alone and reaches the
+# ring_clk flops as a path between two clocks of one phase.
 set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival ring_clk] -max [expr {0.50 * $ring_period}] -add_delay [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival ring_clk] -min 0.0 -add_delay [get_ports scan_en]
-# Each clock's flops take scan_en against their own clock. Its budget against the other clock would reach them as a
-# crossing, which the one tester edge is not, so those two pairs get no check.
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 
 # Core reset
 set async_bound 6.45
@@ -109,9 +105,11 @@ set_max_delay $async_bound -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Crossings between the core and ring clocks
-# The tester drives the two clocks apart and no chain mixes them, so shift paths never cross. The functional crossings
-# keep the bound of one core period that they have in functional mode, and no hold check.
-set_max_delay $async_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay $async_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# The functional crossings keep the bound of one core period that they have in functional mode, and no hold check,
+# since capture pulses one clock at a time. They start at registers, so that scan_en keeps its own check.
+set core_registers [all_registers -clock clk]
+set ring_registers [all_registers -clock ring_clk]
+set_max_delay $async_bound -ignore_clock_latency -from $core_registers -to $ring_registers
+set_max_delay $async_bound -ignore_clock_latency -from $ring_registers -to $core_registers
+set_false_path -hold -from $core_registers -to $ring_registers
+set_false_path -hold -from $ring_registers -to $core_registers

@@ -303,12 +303,14 @@ The block has full scan in 16 chains. No chain mixes the clocks.
      - own checks, sign-off r2
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, with no inversion. The
-tester shifts both clocks at 40 ns and holds ``scan_mode`` high for the whole
-test. ``scan_mode`` is constant in both modes of the constraints and bypasses
-the reset synchronizers. ``scan_en`` is high during shift and is also the
-test enable of every clock gate. In the shift mode it is timed as an input
-with 50% of the shift period (20 ns) against each clock's own flops, and
-functional mode holds both controls low. ``scan_out`` has no defined value
+tester shifts both domains from one 40 ns clock, driven in phase onto
+``clk`` and ``ring_clk``, and holds ``scan_mode`` high for the whole test.
+Capture pulses one clock at a time. ``scan_mode`` is constant in both modes
+of the constraints and bypasses the reset synchronizers. ``scan_en`` is high
+during shift and is also the test enable of every clock gate. In the shift
+mode it is timed as an input with 50% of the shift period (20 ns) against
+``clk``, and it reaches the ring side's flops on a path between the two
+in-phase clocks. Functional mode holds both controls low. ``scan_out`` has no defined value
 outside scan, and the chip must not use it.
 
 The scan check shifted all 16 chains for 2,474 cycles with no wrong bit on

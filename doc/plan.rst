@@ -172,7 +172,13 @@ Clocks and resets
      - 40 ns
      - the chains of their own domain
 
-The clocks are asynchronous. The only crossing is the ring slave's four-phase
+The clocks are asynchronous in functional mode. In scan shift the tester
+drives both clock pins from one 25 MHz clock in phase, so ``scan_en`` takes
+its budget against ``clk`` alone and reaches the ring side's flops on a timed
+path between clocks of one phase. Capture pulses one clock at a time, so the
+functional crossings keep their bound in shift mode too.
+
+The only crossing is the ring slave's four-phase
 request and acknowledge handshake. Each direction passes one level through
 ``sync_2ff``, and the address, data and direction stay unchanged while the
 request is high. Every crossing and both reset inputs are bounded to one core

@@ -1,6 +1,10 @@
 include = ["signoff/homer_ame.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# The tester shifts both domains from one 25 MHz clock, so in shift mode clk and ring_clk have one phase. Functional
+# mode bounds every path between them by set_max_delay, so there they stay unrelated.
+related_clocks = [["clk", "ring_clk"]]
+
 # The flow's results; a run on a kept copy of them gives -D results=FOLDER.
 [vars]
 results = "build/homer_ame"

@@ -67,18 +67,16 @@ rest, and each was seen to fail on a spoiled input (see `runs/`).
 | Floorplan | `check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
 | Routed flow | `check-route` | router violations and slack of the flow, held to `signoff/pending` |
 | Equivalence | `equivalence` | the routed netlist proved equal to the RTL |
-| Scan enable | `report-scan-enable` | setup and hold of the `scan_en` tree in shift mode against each shift clock, on sign-off's parasitics, standing in for sign-off's open crossing item |
 
 ## Open items
 
-`signoff/pending` holds one row, and its reason starts with `tool:`. In shift
-mode `scan_en` reaches the flops of both shift clocks and takes the scan
-ports' 20 ns budget against each. Sign-off's constrained check reads the two
-pairs where one clock's budget meets the other clock's flops, which the SDC
-removes as false paths, as crossings that need a bound of one core period,
-and no such bound can hold a 20 ns port budget. `make report-scan-enable`
-holds the tree against each clock in its place. Until a whole run passes with
-that row alone open, the block is not signed off.
+`signoff/pending` is empty. In shift mode the tester drives `clk` and
+`ring_clk` from one 25 MHz clock in phase, so `scan_en` takes its 20 ns
+budget against `clk` alone, and sign-off times its paths to the ring side's
+flops as paths between clocks of one phase. That closed the tool row that
+r3 left, and a `--only` run on the r3 layout passed `constrained`,
+`crossings`, `slack`, `sdc` and `exceptions` with it. No whole run has
+judged it yet.
 
 ## Documents
 
