@@ -193,13 +193,17 @@ and the run that shows it.
        the port through its buffer tree to about 18,700 scan enable pins was
        timed in no mode, and the port budget of ``scan_*`` never applied.
      - In shift mode ``scan_en`` is an input with the ``scan_*`` budget of
-       50% of the shift period against both clocks, so its tree and the turn
-       from shift to capture are timed. ``scan_mode`` stays constant.
+       50% of the shift period against ``clk``, so its tree and the turn from
+       shift to capture are timed. The tester shifts both domains from one
+       clock in phase, so the ring side's flops take it on a timed path
+       between clocks of one phase (``related_clocks`` in the sign-off
+       configuration). ``scan_mode`` stays constant.
      - Sign-off r3's shift mode, +0.198 ns setup and +0.077 ns hold at the
-       tree's ends, and ``make report-scan-enable``. Open: sign-off's
-       constrained check reads the scan enable's budget against the other
-       shift clock as an unbounded crossing, a tool row in the pending list.
-       The tree is a chain 73 deep that uses 19.9 of its 20 ns.
+       tree's ends, with the budget against each clock. With the budget
+       against ``clk`` alone, a ``--only`` run on the r3 layout passed
+       ``constrained``, ``crossings`` and ``slack`` at the same slacks, which
+       closed the tool row that r3 had left. The tree is a chain 73 deep that
+       uses 19.9 of its 20 ns.
    * - L4
      - medium
      - Sign-off read +0.030 ns of hold at the fast corner where the flow had
