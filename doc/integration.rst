@@ -103,18 +103,19 @@ Clocks
      - 40 ns
      - the ring side of the ring slave, 168 registers
 
-The two clocks are asynchronous. The only crossing is the ring slave's
-request and acknowledge handshake through two-flop synchronizers, bounded to
-one core period. Both modes take 0.2 ns setup and 50 ps hold uncertainty and
-a 5% derate on cell and wire delays.
+In functional mode the two clocks are asynchronous. The only crossing is the
+ring slave's request and acknowledge handshake through two-flop
+synchronizers, bounded to one core period. In scan shift the tester drives
+both clock pins from one 40 ns clock in phase (see Scan). Both modes take
+0.2 ns setup and 50 ps hold uncertainty and a 5% derate on cell and wire
+delays.
 
 The table gives the insertion delay from the clock port to the registers
 (mean, with the spread in parentheses) and the offsets of the port registers
-from that mean, on the routed layout of the layout checks. That check used
-one nominal extraction for both corners, so its figures are estimates.
-In sign-off r2 the clock check passed, and our routed clock check read port
-register offsets of -0.058 to +0.061 ns on ``clk``. Sign-off's own insertion delays are not
-recorded.
+from that mean. They come from our routed clock check
+(``make check-clock-routed``) on the release layout, which uses one nominal
+extraction for both corners, so they are estimates. Sign-off's clock check
+passed on the same layout in sign-off r4.
 
 .. list-table::
    :header-rows: 1
@@ -124,20 +125,20 @@ recorded.
      - Fast (ns)
      - Port register offsets, slow / fast (ns)
      - Offset limit of sign-off
-   * - ``clk``, 18,554 registers
-     - 1.768 (1.676 to 1.834)
-     - 0.874 (0.797 to 0.948)
-     - -0.085 to +0.053 / -0.058 to +0.061, 249 registers
+   * - ``clk``, 18,556 registers
+     - 1.650 (1.565 to 1.719)
+     - 0.771 (0.711 to 0.850)
+     - -0.059 to +0.015 / -0.024 to +0.043, 249 registers
      - 0.300 ns
    * - ``clk``, 7 SRAMs
-     - 1.715 (1.672 to 1.744)
-     - 0.856 (0.819 to 0.907)
+     - 1.600 (1.581 to 1.637)
+     - 0.758 (0.733 to 0.776)
      -
      -
    * - ``ring_clk``, 168 registers
-     - 0.831 (0.827 to 0.839)
-     - 0.420 (0.414 to 0.434)
-     - -0.002 to +0.004 / -0.002 to +0.015, 20 registers
+     - 0.773 (0.763 to 0.787)
+     - 0.376 (0.366 to 0.387)
+     - -0.010 to +0.010 / -0.009 to +0.008, 19 registers
      - 0.800 ns
 
 Every port budget counts from the mean clock arrival at the block's
