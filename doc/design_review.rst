@@ -202,8 +202,9 @@ and the run that shows it.
        tree's ends, with the budget against each clock. With the budget
        against ``clk`` alone, a ``--only`` run on the r3 layout passed
        ``constrained``, ``crossings`` and ``slack`` at the same slacks, which
-       closed the tool row that r3 had left. The tree is a chain 73 deep that
-       uses 19.9 of its 20 ns.
+       closed the tool row that r3 had left. Sign-off r4 passed every check
+       with it, at the same slacks. The tree is a chain 73 deep that uses
+       19.9 of its 20 ns.
    * - L4
      - medium
      - Sign-off read +0.030 ns of hold at the fast corner where the flow had
@@ -217,7 +218,8 @@ and the run that shows it.
        ns to carry the 52 ps.
      - Routed flow report ``7_route_slack.rpt`` and check-route (+0.127 ns
        setup, +0.102 ns hold on the corner sets), and sign-off r3 (+0.205 ns
-       setup, +0.077 ns hold, the five worst paths of each in its record).
+       setup, +0.077 ns hold, the five worst paths of each in its record), and
+       sign-off r4 on the same layout, at the same slacks.
    * - L5
      - low
      - The core grid's Metal5 straps ran along the Metal1 rails and met none
@@ -226,7 +228,8 @@ and the run that shows it.
      - Metal5 straps stand over the SRAMs only. The straps had carried 0.3
        mA of about 143 mA, and without them global-route overflow fell from
        1,750 to 1,421.
-     - Grid study g1, and sign-off's grid and static drop checks.
+     - Grid study g1, and sign-off r4's grid and static drop checks (0.07%
+       on VDD, 0.045% on VSS).
    * - L6
      - low
      - The freeze synthesis warned of three reads that could pass the end of
@@ -235,4 +238,5 @@ and the run that shows it.
      - Each such read selects its entry by compare, so no index passes the
        end of its array at any ``LANES``. Synthesis gives no such warning.
      - Synthesis log, the equivalence proof of the routed netlist, and the
-       bench with coverage and mutants in the sign-off run.
+       bench with coverage and mutants in sign-off r4 (98.6% of lines,
+       97.2% of branches, mutants 28 of 30 and 19 of 20).

@@ -9,14 +9,10 @@ later. The amplifier interface sends the relay's trip and close inputs and
 takes the playback stream on the south edge, and the host reaches every
 register and memory over the configuration ring on the west edge.
 
-The block is not signed off yet. Its last whole sign-off run, sign-off r2,
-ended in ``SIGNOFF OPEN`` on the step goal alone, whose locked figure was then
-the two-lane one of 59 cycles. The limit is now 83 cycles at one lane, against
-74 measured. Since r2 the RTL's array reads, the power grid and the shift-mode
-constraints have changed (see the design review, section Layout review), so
-the next whole run builds a new layout. The views of hand-off h1 are built
-from the r2 layout. Figures marked "to be renewed" below are replaced by that
-next run. The floorplan and the pin order have not changed since r2.
+The figures below are those of the release layout, built from commit
+dbf6586 and judged by the whole sign-off run r4. The hand-off views of
+hand-off h2 are built from the same layout. The README gives the sign-off
+verdict of release 1.0 and every item that stays open.
 
 Outline and neighbours
 ----------------------
@@ -42,7 +38,7 @@ view ``build/handoff/homer_ame_pins.csv``, one line a pin with its edge, its
 place along the edge in um, its layer and its direction. The abstract carries
 the same shapes. The floorplan script places each group as one row in the
 order below, centred in its gap. Places are the pin centres in the abstract of
-hand-off h1.
+hand-off h2.
 
 .. list-table::
    :header-rows: 1
@@ -114,8 +110,11 @@ The table gives the insertion delay from the clock port to the registers
 (mean, with the spread in parentheses) and the offsets of the port registers
 from that mean. They come from our routed clock check
 (``make check-clock-routed``) on the release layout, which uses one nominal
-extraction for both corners, so they are estimates. Sign-off's clock check
-passed on the same layout in sign-off r4.
+extraction for both corners, so they are estimates. Sign-off r4, on its own
+corner sets, put the mean arrival at the registers at 1.712 ns on ``clk`` and
+0.801 ns on ``ring_clk`` at the slow corner, 1.094 and 0.524 ns at typical,
+and 0.741 and 0.361 ns at fast. Its worst port register lies 0.053 ns from
+the mean at the slow corner, against a limit of 0.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -181,9 +180,10 @@ the block's hold checks assume that no neighbour output changes before that
 instant. Sign-off times the ports with a ``sg13g2_buf_4`` driver at every
 input and 10 fF at every output, and holds output edges to 0.4 ns. The
 timing models count their arcs from the clock pins, so they hold the
-insertion delay. In sign-off r2 the worst setup slack at the slow corner was
-+0.166 ns in the functional mode and +1.325 ns in the shift mode, and the
-worst hold slack +0.030 ns at the fast corner in both.
+insertion delay. In sign-off r4 the worst setup slack at the slow corner was
++0.205 ns in the functional mode and +0.198 ns in the shift mode, where
+``scan_en`` binds, and the worst hold slack at the fast corner was +0.083 ns
+in the functional mode and +0.077 ns in the shift mode.
 
 Resets
 ------
@@ -268,19 +268,17 @@ block together.
      - Left to the chip
      - Run
    * - VDD
-     - 0.052%
-     - 2.948%
-     - sign-off r2, to be renewed
+     - 0.07% (0.84 mV)
+     - 2.93%
+     - sign-off r4
    * - VSS
-     - 0.059%
-     - 2.941%
-     - sign-off r2, to be renewed
+     - 0.045% (0.54 mV)
+     - 2.955%
+     - sign-off r4
 
-These figures are from the r2 grid, which still had Metal5 straps over the
-logic. Those straps carried about 0.2% of the current, and taking them out
-changed the worst drop by less than 0.03 mV on the same placement (grid study
-g1, with its own activity model), so we expect little change. The next whole
-sign-off run gives the figure of the current grid.
+These figures rest on the power of the workload run (94.1 mW at the typical
+corner, 1.20 V and 25 C, and the 6.45 ns period) and on ideal sources at the
+assumed TopMetal2 crossings.
 
 Scan
 ----
@@ -296,12 +294,12 @@ The block has full scan in 16 chains. No chain mixes the clocks.
      - Run
    * - 0 to 14
      - ``clk``
-     - one chain of 1,236 and fourteen of 1,237
-     - own checks, sign-off r2
+     - fourteen chains of 1,237 and one of 1,238
+     - scan check on the release layout
    * - 15
      - ``ring_clk``
      - 168
-     - own checks, sign-off r2
+     - scan check on the release layout
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, with no inversion. The
 tester shifts both domains from one 40 ns clock, driven in phase onto
@@ -311,14 +309,15 @@ of the constraints and bypasses the reset synchronizers. ``scan_en`` is high
 during shift and is also the test enable of every clock gate. In the shift
 mode it is timed as an input with 50% of the shift period (20 ns) against
 ``clk``, and it reaches the ring side's flops on a path between the two
-in-phase clocks. Functional mode holds both controls low. ``scan_out`` has no defined value
-outside scan, and the chip must not use it.
+in-phase clocks. Functional mode holds both controls low. ``scan_out`` has
+no defined value outside scan, and the chip must not use it.
 
-The scan check shifted all 16 chains for 2,474 cycles with no wrong bit on
-the routed netlist (sign-off r2). Sign-off r2 still held ``scan_en``
-constant, so its slack in the shift mode is not yet measured by a sign-off
-run. The chain lengths are those of the r2 layout, and the next build's scan
-check gives its own.
+The scan check shifted all 16 chains through the routed netlist of the
+release layout with no wrong bit, and sign-off r4 ran it again after its own
+checks. In sign-off r4 the ``scan_en`` tree had +0.198 ns of setup slack at
+the slow corner and +0.077 ns of hold slack at the fast corner. The tree is a
+buffer chain about 73 deep that uses 19.9 ns of its 20 ns, so a tester that
+takes more than its half period for ``scan_en`` fails shift.
 
 SRAMs
 -----
@@ -352,14 +351,14 @@ Metal fill and density
 ----------------------
 
 The block carries filler cells, without decap cells, but no metal fill.
-Sign-off's DRC therefore did not check density (sign-off r2). The chip's fill
+Sign-off's DRC therefore did not check density (sign-off r2 and r4). The chip's fill
 covers the block's area, and density is judged on the chip.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views from the routed layout into
-``build/handoff``. Hand-off h1 built them from the r2 layout.
+``build/handoff``. Hand-off h2 built them from the release layout.
 
 .. list-table::
    :header-rows: 1
@@ -390,11 +389,11 @@ pessimistic, by 17% in resistance and about 2% in capacitance.
 
    * - Check
      - What it holds
-     - Result, hand-off h1
+     - Result, hand-off h2
    * - ``make check-handoff-timing``
      - every port's setup, hold and clock-to-output slack of each model
        within 3 ps of flat timing of the netlist with that corner's SPEF
-     - pass at slow and fast, worst 0.6 ps
+     - pass at slow and fast, worst 0.5 ps
    * - ``make check-handoff-abstract``
      - every pin of the abstract on the edge, place and layer of the pin
        order, supplies on TopMetal1 alone, nothing on TopVia2 or TopMetal2
@@ -403,10 +402,12 @@ pessimistic, by 17% in resistance and about 2% in capacitance.
 The models carry no on-chip variation, and their setup and hold arcs are
 taken at an ideal input edge. With the block's 5% derates, flat timing is
 tighter than the model by up to 0.186 ns in setup, 0.132 ns in hold and
-0.168 ns in clock-to-output at the slow corner (hand-off h1). A 5% derate on
+0.168 ns in clock-to-output at the slow corner (hand-off h1, on the r2
+layout; not measured again on the release layout). A 5% derate on
 the model's delay arcs covers the last at chip level, not the first two, so
 the chip times the block's ports flat or keeps that much margin. There is no
-timing model of the shift mode, and ``rst_n`` and ``ring_rst_n`` are not
+timing model of the shift mode. Each corner's model is written in a session
+that loads only that corner, so the fast model holds the fast delays. ``rst_n`` and ``ring_rst_n`` are not
 compared, since their bound counts without clock latency. The mode
 constraints read the sign-off command's SDC procedures for the mean clock
 arrival (``at_mean_arrival``), so chip-level timing with them needs those
@@ -421,16 +422,15 @@ These figures rest on models rather than on the layout alone.
   typical (1.20 V, 25 C), slow (1.08 V, 125 C) and fast (1.32 V, -55 C). The
   fast one is paired with the cells' fast Liberty at -40 C.
 * The SRAM interior is not checked, since DRC and LVS treat the SRAMs as
-  black boxes (sign-off r2).
-* The power of 95.4 mW (sign-off r2) takes its activity from the testbench's
-  workload run, simulated without cell delays, so glitches are left out.
-* The static drop (sign-off r2) rests on that power and on ideal sources at
+  black boxes (sign-off r4).
+* The power of 94.1 mW (sign-off r4) is taken at the typical corner (1.20 V,
+  25 C) and takes its activity from the testbench's workload run, simulated
+  without cell delays, so glitches are left out.
+* The static drop (sign-off r4) rests on that power and on ideal sources at
   the assumed TopMetal2 crossings.
-* The insertion delays and port offsets of the layout checks use one nominal
-  extraction for both corners, and the hand-off's corner parasitics are that
-  extraction scaled (hand-off h1).
+* The insertion delays and port offsets of our routed clock check use one
+  nominal extraction for both corners, and the hand-off's corner parasitics
+  are that extraction scaled (hand-off h1 and h2).
 
-Not yet measured by any recorded run are the current grid's static drop, the
-slack of ``scan_en`` in the shift mode, the chain lengths of the next build,
-sign-off's own insertion delays at its corner sets, the supply current by
-rail, and the corner at which the power figure was taken.
+Not measured by any recorded run are the supply current by rail and the gap
+between the timing models and derated flat timing on the release layout.

@@ -110,3 +110,14 @@ routing. Cell area leaves out SRAMs and fill.
      - 0 (router)
      -
      - third whole sign-off run, ended before DRC reported
+   * - r4
+     - dbf6586
+     - 1
+     - GDS, whole sign-off
+     - +0.198
+     - 0
+     - +0.077
+     -
+     - 0
+     - 2.26
+     - fourth whole sign-off run, ``SIGNOFF PASS``

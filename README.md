@@ -11,52 +11,49 @@ the amplifier interface, and a configuration ring gives the host access to
 every register and memory.
 
 It is one flat block, `homer_ame`, on IHP SG13G2 at 155 MHz (6.45 ns) at the
-slow corner, with one arc lane (`LANES` = 1), 113,955 synthesized cells and
+slow corner, with one arc lane (`LANES` = 1), 114,026 synthesized cells and
 seven 256x64 SRAMs in a 4:1 outline of 4200.96 x 1050.84 um (core).
 
 ![Routed layout](doc/layout_routed.png)
 
 ## Status
 
-The design is not signed off. It is routed at full size and streamed to GDS.
-The last complete whole sign-off run, r2, ended in `SIGNOFF OPEN` on the step
-goal alone, whose limit has since been set for one lane (at most 83 cycles,
-74 measured). The layout review then changed the RTL's array reads, the
-power grid, the shift-mode constraints and the flow's margins, and run r3
-judged the new layout (commit 62792fb). r3 ended with the session before DRC
-reported, so it has no verdict. Every check that reported passed except two,
-both from timing `scan_en` in shift mode: sign-off's crossing check reads the
-scan enable's budget against two shift clocks as crossings without a bound,
-which stands in `signoff/pending` as a tool row with
-`make report-scan-enable` in its place, and the `[[crossing]]` entries now
-name shift mode too, which no whole run has judged yet. RTL is frozen, and
-the outline with it, as the RTL freeze record in `runs/` gives.
+The block is signed off. Sign-off run r4, `make signoff SIGNOFF_ARGS=--record`
+in a clean clone of commit dbf6586, ended in `SIGNOFF PASS` with 30 checks
+passed and every own check passing (`runs/signoff-r4.rst`). Its figures are
+in `runs/signoff.csv`. The layout review's six findings are closed in
+`doc/design_review.rst`. RTL is frozen, and the outline with it, as the RTL
+freeze record in `runs/` gives.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, setup | 6.45 ns, no negative slack | +0.205 ns (func), +0.198 ns (shift, the `scan_en` tree) | sign-off r3 |
-| Hold, every corner and mode | no negative slack | +0.077 ns, fast corner | sign-off r3 |
-| Latency, Thevenin word to current | at most 36 cycles | 27 cycles in every bench run | bench, sign-off r3 |
-| Full 48-pole step, first word to last current | at most 83 cycles at one lane | 74 cycles | bench workload, sign-off r3 (goals not reported) |
-| Static IR drop | 3% per rail | 0.07% (VDD), 0.04% (VSS), from the chip's TopMetal2 feed points | sign-off r3 |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations | sign-off r3 (routing) |
-| DRC and LVS | the kit's decks, no marker, no waiver | LVS clean in r3; DRC 0 markers in r2, not reported in r3 | sign-off r2, r3 |
-| Power, workload run | | 95.4 mW (r2); r3's power check passed | sign-off r2, r3 |
-| Coverage, lines and branches | 90% each | 98.6% and 97.2% | sign-off r3 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off r3 |
-| Synthesized cells | about 105,000 (planned for two lanes), at most 210,000 | 114,033 at one lane (113,955 at freeze) | synthesis of commit 62792fb |
-| Starting utilization | 62% | 62.0% at floorplan, 65.9% routed without fill | rtl-freeze, layout checks |
-| Bit slices | every lane register bit within two rows of its site | 8,914 bits, all on their sites in x and in y (r2 layout) | `make check-slices` |
+| Core clock, slow corner, setup | 6.45 ns, no negative slack | +0.205 ns (func), +0.198 ns (shift, the `scan_en` tree) | sign-off r4 |
+| Hold, every corner and mode | no negative slack | +0.077 ns (shift, `scan_en`), +0.083 ns (func), fast corner | sign-off r4 |
+| Latency, Thevenin word to current | at most 36 cycles | 27 cycles in every bench run | sign-off r4 (bench) |
+| Full 48-pole step, first word to last current | at most 83 cycles at one lane | 74 cycles | sign-off r4 (goals) |
+| Static IR drop | 3% per rail | 0.07% (VDD), 0.045% (VSS), from the chip's TopMetal2 feed points | sign-off r4 |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations | sign-off r4 (routing) |
+| DRC and LVS | the kit's decks, no marker, no waiver | 0 markers on 862 rules, extra rules included; LVS clean | sign-off r4 |
+| Power, workload run | | 94.1 mW at the typical corner | sign-off r4 |
+| Coverage, lines and branches | 90% each | 98.6% and 97.2% | sign-off r4 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off r4 |
+| Synthesized cells | about 105,000 (planned for two lanes), at most 210,000 | 114,026 at one lane | sign-off r4 (size) |
+| Starting utilization | 62% | 62.0% at floorplan, 65.9% routed without fill | RTL freeze, sign-off r4 (placement) |
+| Bit slices | every lane register bit within two rows of its site | 8,914 bits, all on their sites in x and in y | `make check-slices`, sign-off r4 |
 
-Sign-off's checks and their outcome are recorded in `runs/` for runs r1, r2 and r3.
-The block is flat, so flat timing across a hierarchy does not apply: there is
-no hardened partition whose timing view could hide a path, and sign-off
-times every path of the one level on its extracted layout.
+Every figure is from the layout that commit dbf6586 builds. Sign-off's
+checks and their outcome are recorded in `runs/` for runs r1 to r4 and for
+the release run. The block is flat, so flat timing across a hierarchy does
+not apply: there is no hardened partition whose timing view could hide a
+path, and sign-off times every path of the one level on its extracted
+layout.
 
 ## Own checks
 
 The `signoff` command makes every sign-off check. These scripts cover the
-rest, and each was seen to fail on a spoiled input (see `runs/`).
+rest, and each was seen to fail on a spoiled input (see `runs/`). The first
+five are also `[[fault]]` entries of the sign-off configuration, so that a
+release run plants a fault for each and sees it fail (faults record f1).
 
 | Check | Make target | What it holds |
 |---|---|---|
@@ -70,13 +67,64 @@ rest, and each was seen to fail on a spoiled input (see `runs/`).
 
 ## Open items
 
-`signoff/pending` is empty. In shift mode the tester drives `clk` and
-`ring_clk` from one 25 MHz clock in phase, so `scan_en` takes its 20 ns
-budget against `clk` alone, and sign-off times its paths to the ring side's
-flops as paths between clocks of one phase. That closed the tool row that
-r3 left, and a `--only` run on the r3 layout passed `constrained`,
-`crossings`, `slack`, `sdc` and `exceptions` with it. No whole run has
-judged it yet.
+`signoff/pending` is empty. These weaknesses pass their checks with little
+to spare, and we list them for the next layout.
+
+- The `scan_en` tree is a buffer chain about 73 deep that uses 19.9 ns of its
+  20 ns budget in shift mode (+0.198 ns setup), and shift-mode hold at its
+  ends is +0.077 ns. A balanced tree is not built.
+- The shift-mode timing rests on the tester driving `clk` and `ring_clk` from
+  one 25 MHz clock in phase, and pulsing one clock at a time in capture, as
+  the plan states.
+- The hand-off timing models carry no on-chip variation. With the block's 5%
+  derates flat timing was up to 0.186 ns tighter in setup (hand-off h1, r2
+  layout), and the gap was not measured again on the release layout.
+- Mutant 14 of the control draw (the prefetch buffer's `full` stuck at 0)
+  survives, since no port shows it (`runs/bench-b2.rst`).
+
+## Release 1.0
+
+Release 1.0 is the layout that commit dbf6586 builds, signed off by r4. Its
+release run, `signoff run signoff/homer_ame.toml --release` in a clean clone
+of commit ab0e55d, had not reported when this was written.
+
+The hand-off views are built from a checkout by
+
+    make gds                      # the flow, synthesis to GDS, in build/homer_ame
+    make handoff                  # the views, in build/handoff
+    make check-handoff-timing     # each timing model against flat timing at its corner
+    make check-handoff-abstract   # the abstract against the pin order
+
+| View | Files in `build/handoff` |
+|---|---|
+| Layout and routed netlist | `homer_ame.gds`, `homer_ame.v` |
+| Abstract, supplies on TopMetal1, nothing on TopMetal2 | `homer_ame.lef` |
+| Constraints of both modes, and those the models were written with | `homer_ame_func.sdc`, `homer_ame_shift.sdc`, `homer_ame_model.sdc` |
+| Parasitics, nominal and scaled to the slow and fast corners | `homer_ame_nominal.spef`, `homer_ame_slow.spef`, `homer_ame_fast.spef` |
+| Functional timing models, slow and fast | `homer_ame_slow.lib`, `homer_ame_fast.lib` |
+| Pin order and slice placement script | `homer_ame_pins.csv`, `homer_ame_slices.tcl` |
+
+Hand-off h2 built them from the release layout, and both checks passed
+(`runs/handoff-h2.rst`). `doc/integration.rst` gives the chip team the
+outline, pins, clocks, resets, supply, scan and SRAMs.
+
+These items were left unchecked, each for its reason.
+
+- The metal density rules were not run. The block carries no metal fill,
+  and the chip owns fill and density over its area.
+- The SRAMs' interiors are black boxes to DRC and LVS, and their timing and
+  power come from the kit's own models, so those figures are estimates.
+- The timing models have no shift mode and no on-chip variation, and the
+  asynchronous resets are not compared against flat timing, since their
+  bound counts without clock latency.
+- Power is taken at the typical corner, with activity from a simulation
+  without cell delays, so glitches are left out.
+- The release run leaves out the kit's extra DRC rules, as every release of
+  a block over 10,000 cells does. Sign-off r4 ran them on the same GDS with
+  no marker.
+- The routed flow check and the equivalence proof have no `[[fault]]` entry.
+  The first reads reports that a planted fault does not rewrite, and the
+  second keeps its own fault switch (`EQUIVALENCE_CORRUPT=1`).
 
 ## Documents
 
@@ -104,6 +152,6 @@ pytest. Only `SIGNOFF PASS` is signed off.
     make handoff     # GDS, abstract LEF, netlist, SDC, and SPEF and a timing model at each corner, in build/handoff
     make picture     # doc/layout_placed.png and doc/layout_routed.png
 
-`.ci/run` installs pytest and runs `make ci`. A clean `make ci` takes 15 to 17
-minutes on this machine, and a whole `make signoff` about three and a half
-hours, most of it in the kit's DRC decks.
+`.ci/run` installs pytest and runs `make ci`. A clean `make ci` takes 15 to 27
+minutes on this machine, and a whole `make signoff` about four hours (r4 took
+230 minutes), most of it in the kit's DRC decks.
