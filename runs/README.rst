@@ -121,3 +121,14 @@ routing. Cell area leaves out SRAMs and fill.
      - 0
      - 2.26
      - fourth whole sign-off run, ``SIGNOFF PASS``
+   * - release
+     - ab0e55d (layout of dbf6586)
+     - 1
+     - whole sign-off at the release bars
+     - +0.198
+     - 0
+     - +0.077
+     -
+     - 0
+     - 2.26
+     - release run of 1.0, ``SIGNOFF PASS``

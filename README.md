@@ -18,7 +18,7 @@ seven 256x64 SRAMs in a 4:1 outline of 4200.96 x 1050.84 um (core).
 
 ## Status
 
-The block is signed off. Sign-off run r4, `make signoff SIGNOFF_ARGS=--record`
+The block is signed off and released as 1.0. Sign-off run r4, `make signoff SIGNOFF_ARGS=--record`
 in a clean clone of commit dbf6586, ended in `SIGNOFF PASS` with 30 checks
 passed and every own check passing (`runs/signoff-r4.rst`). Its figures are
 in `runs/signoff.csv`. The layout review's six findings are closed in
@@ -79,14 +79,18 @@ to spare, and we list them for the next layout.
 - The hand-off timing models carry no on-chip variation. With the block's 5%
   derates flat timing was up to 0.186 ns tighter in setup (hand-off h1, r2
   layout), and the gap was not measured again on the release layout.
-- Mutant 14 of the control draw (the prefetch buffer's `full` stuck at 0)
-  survives, since no port shows it (`runs/bench-b2.rst`).
+- Three mutants survive: 12 and 14 of the draw over all modules (a clock
+  gate's enable stuck at 1, and the prefetch buffer's `full` stuck at 0) and
+  104 of the control draw. No legal input shows them at a port
+  (`runs/bench-b2.rst`).
 
 ## Release 1.0
 
 Release 1.0 is the layout that commit dbf6586 builds, signed off by r4. Its
 release run, `signoff run signoff/homer_ame.toml --release` in a clean clone
-of commit ab0e55d, had not reported when this was written.
+of commit ab0e55d on that layout, ended in `SIGNOFF PASS` with 31 checks
+passed, nothing open and each own check failing on its planted fault
+(`runs/release-1.0.rst`). Release 1.0 is commit ab0e55d.
 
 The hand-off views are built from a checkout by
 
