@@ -36,6 +36,13 @@ fast libraries, which shows that it did not.
    obstructions on Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
    PASS abstract: 265 signal pins on the edge, place and layer of the pin order, supplies on TopMetal1 alone, nothing on TopVia2 or TopMetal2
 
+The same three targets were then run in the clean clone of sign-off r4,
+whose layout ``make signoff`` had built from the checkout. They passed with
+the same lines, in 7 min 33 s, 2 min 30 s and under a second. The abstract,
+both timing models and the pin order came out identical byte for byte to
+the working build's. The SPEF files differ, and we did not look further than
+that.
+
 As a sample of the corners, ``sol_out_cur[17]`` has 0.574 ns of output
 setup slack in the slow model and 2.498 ns in the fast one.
 
