@@ -40,8 +40,7 @@ The same three targets were then run in the clean clone of sign-off r4,
 whose layout ``make signoff`` had built from the checkout. They passed with
 the same lines, in 7 min 33 s, 2 min 30 s and under a second. The abstract,
 both timing models and the pin order came out identical byte for byte to
-the working build's. The SPEF files differ, and we did not look further than
-that.
+the working build's, and the slow SPEF differs only in its date line.
 
 As a sample of the corners, ``sol_out_cur[17]`` has 0.574 ns of output
 setup slack in the slow model and 2.498 ns in the fast one.
