@@ -7,6 +7,7 @@ module fault_sequencer #(
   parameter int LANES = 2
 ) (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         step_strobe,
   input  logic [15:0]  amp_trip_pin,

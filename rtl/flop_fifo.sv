@@ -5,6 +5,7 @@ module flop_fifo #(
   parameter int INDEX_WIDTH = 2
 ) (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,

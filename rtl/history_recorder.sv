@@ -7,6 +7,7 @@ module history_recorder #(
   parameter int LANES = 2
 ) (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               rst_n,
   input  logic [40:0]        timestamp,
   input  logic [15:0]        contact_event_valid,
@@ -173,6 +174,7 @@ module history_recorder #(
       .INDEX_WIDTH (5)
     ) u_queue (
       .clk       (clk),
+      .scan_en   (scan_en),
       .rst_n     (rst_n),
       .push      (queue_push[lane]),
       .push_data ({input_stamp[9:0], arc_input_pole[6 * lane + 5 -: 6], arc_input_kinds[3 * lane + 2 -: 3]}),

@@ -224,6 +224,7 @@ module homer_ame #(
       .LANES (LANES)
     ) u_pole_state_file (
       .clk                  (clk),
+      .scan_en              (scan_en),
       .rst_n                (core_rst_n),
       .g_open               (g_open),
       .state_read_valid     (state_read_valid),
@@ -257,6 +258,7 @@ module homer_ame #(
     .LANES (LANES)
   ) u_fault_sequencer (
     .clk                 (clk),
+    .scan_en             (scan_en),
     .rst_n               (core_rst_n),
     .step_strobe         (strobe_sequencer),
     .amp_trip_pin        (trip_pin),
@@ -285,6 +287,7 @@ module homer_ame #(
     .LANES (LANES)
   ) u_history_recorder (
     .clk                 (clk),
+    .scan_en             (scan_en),
     .rst_n               (core_rst_n),
     .timestamp           ({step_count, cycle_count}),
     .contact_event_valid (contact_event_valid),
@@ -307,6 +310,7 @@ module homer_ame #(
     .LANES (LANES)
   ) u_playback_streamer (
     .clk                (clk),
+    .scan_en            (scan_en),
     .rst_n              (core_rst_n),
     .step_strobe        (strobe_playback),
     .step_count         (step_count),
@@ -342,6 +346,7 @@ module homer_ame #(
     .rst_n              (core_rst_n),
     .rst_n_pin          (rst_n),
     .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
     .cfg_start          (cfg_start),
     .cfg_write          (cfg_write),
     .cfg_address        (cfg_address),

@@ -8,6 +8,7 @@ module playback_streamer #(
   parameter int LANES = 2
 ) (
   input  logic                clk,
+  input  logic                scan_en,
   input  logic                rst_n,
   input  logic                step_strobe,
   input  logic [31:0]         step_count,
@@ -75,6 +76,7 @@ module playback_streamer #(
       .INDEX_WIDTH (4)
     ) u_sample_fifo (
       .clk       (clk),
+      .scan_en   (scan_en),
       .rst_n     (rst_n),
       .push      (fifo_push[lane]),
       .push_data (input_sample[lane]),
@@ -317,6 +319,7 @@ module playback_streamer #(
     .INDEX_WIDTH (3)
   ) u_prefetch (
     .clk       (clk),
+    .scan_en   (scan_en),
     .rst_n     (rst_n),
     .push      (landed_valid),
     .push_data (landed_sample),

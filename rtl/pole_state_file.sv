@@ -8,6 +8,7 @@ module pole_state_file #(
   parameter int LANES = 2
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic [31:0] g_open,
 

@@ -17,6 +17,7 @@ module ring_slave #(
   input  logic                  rst_n,
   input  logic                  rst_n_pin,
   input  logic                  scan_mode,
+  input  logic                  scan_en,
 
   output logic [UNITS-1:0]      cfg_start,
   output logic                  cfg_write,
