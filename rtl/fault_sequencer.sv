@@ -58,13 +58,32 @@ module fault_sequencer #(
     CFG_READ_LAND
   } cfg_state_t;
 
-  // Step and cycle counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Step counter gate
+  // Each gate of reset flops opens during reset too, so that its flops see the
+  // reset at a clock edge even when the synchronized reset starts low and never
+  // falls, as it does at power-up in simulation.
+  logic step_count_clock;
+
+  clock_gate u_gate_step_count (
+    .clk        (clk),
+    .enable     (step_strobe || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (step_count_clock)
+  );
+
+  always_ff @(posedge step_count_clock or negedge rst_n) begin
     if (!rst_n) begin
       step_count <= '0;
+    end else begin
+      step_count <= step_count + 32'd1;
+    end
+  end
+
+  // Cycle counter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       cycle_count <= '0;
     end else if (step_strobe) begin
-      step_count <= step_count + 32'd1;
       cycle_count <= '0;
     end else if (cycle_count != 9'd511) begin
       cycle_count <= cycle_count + 9'd1;
@@ -144,6 +163,12 @@ module fault_sequencer #(
     logic        made_next;
     logic [1:0]  state_next;
     logic [15:0] timer_next;
+    logic        timer_load;
+    logic        timer_clock;
+    logic        open_delay_load;
+    logic        open_delay_clock;
+    logic        close_delay_load;
+    logic        close_delay_clock;
 
     assign timer_zero = breaker_timer[breaker] == 16'd0;
 
@@ -188,25 +213,69 @@ module fault_sequencer #(
       end
     end
 
+    // The state and timer hold unless a strobe meets a running timer or a
+    // command arrives, so that is their load condition.
+    assign timer_load = (step_strobe && (breaker_state[breaker] == BREAKER_OPENING || breaker_state[breaker] == BREAKER_CLOSING)) || trip_command[breaker] || close_command[breaker];
+    assign open_delay_load = open_delay_write && cfg_address[3:0] == 4'(breaker);
+    assign close_delay_load = close_delay_write && cfg_address[3:0] == 4'(breaker);
+
     always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        separation_pulse[breaker] <= 1'b0;
+        made_pulse[breaker] <= 1'b0;
+      end else begin
+        separation_pulse[breaker] <= separation_next;
+        made_pulse[breaker] <= made_next;
+      end
+    end
+
+    // State and timer gate
+    clock_gate u_gate_timer (
+      .clk        (clk),
+      .enable     (timer_load || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (timer_clock)
+    );
+
+    always_ff @(posedge timer_clock or negedge rst_n) begin
       if (!rst_n) begin
         breaker_state[breaker] <= BREAKER_CLOSED;
         breaker_timer[breaker] <= '0;
-        separation_pulse[breaker] <= 1'b0;
-        made_pulse[breaker] <= 1'b0;
-        open_delay[breaker] <= '0;
-        close_delay[breaker] <= '0;
       end else begin
         breaker_state[breaker] <= state_next;
         breaker_timer[breaker] <= timer_next;
-        separation_pulse[breaker] <= separation_next;
-        made_pulse[breaker] <= made_next;
-        if (open_delay_write && cfg_address[3:0] == 4'(breaker)) begin
-          open_delay[breaker] <= cfg_write_data[15:0];
-        end
-        if (close_delay_write && cfg_address[3:0] == 4'(breaker)) begin
-          close_delay[breaker] <= cfg_write_data[15:0];
-        end
+      end
+    end
+
+    // Opening delay gate
+    clock_gate u_gate_open_delay (
+      .clk        (clk),
+      .enable     (open_delay_load || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (open_delay_clock)
+    );
+
+    always_ff @(posedge open_delay_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        open_delay[breaker] <= '0;
+      end else begin
+        open_delay[breaker] <= cfg_write_data[15:0];
+      end
+    end
+
+    // Closing delay gate
+    clock_gate u_gate_close_delay (
+      .clk        (clk),
+      .enable     (close_delay_load || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (close_delay_clock)
+    );
+
+    always_ff @(posedge close_delay_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        close_delay[breaker] <= '0;
+      end else begin
+        close_delay[breaker] <= cfg_write_data[15:0];
       end
     end
 
@@ -289,7 +358,6 @@ module fault_sequencer #(
       walk_state <= WALK_IDLE;
       run <= 1'b0;
       held_due <= 1'b0;
-      sequence_pointer <= '0;
       list_trip <= '0;
       list_close <= '0;
       param_set_valid <= 1'b0;
@@ -298,11 +366,6 @@ module fault_sequencer #(
       walk_state <= walk_state_next;
       run <= run_next;
       held_due <= walk_state == WALK_HELD && step_count >= held_step;
-      if (pointer_write) begin
-        sequence_pointer <= cfg_write_data[7:0];
-      end else if (walker_act) begin
-        sequence_pointer <= sequence_pointer + 8'd1;
-      end
       for (int breaker = 0; breaker < 16; breaker++) begin
         list_trip[breaker] <= walker_act && entry_action == ACTION_TRIP && entry_index == 6'(breaker);
         list_close[breaker] <= walker_act && entry_action == ACTION_CLOSE && entry_index == 6'(breaker);
@@ -312,12 +375,43 @@ module fault_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (walk_state == WALK_FRESH) begin
-      held_step <= list_landing[63:32];
-      held_action <= list_landing[11:8];
-      held_index <= list_landing[5:0];
+  // Sequence pointer gate
+  logic pointer_clock;
+
+  clock_gate u_gate_pointer (
+    .clk        (clk),
+    .enable     (pointer_write || walker_act || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      sequence_pointer <= '0;
+    end else if (pointer_write) begin
+      sequence_pointer <= cfg_write_data[7:0];
+    end else begin
+      sequence_pointer <= sequence_pointer + 8'd1;
     end
+  end
+
+  // Held entry gate
+  logic held_clock;
+
+  clock_gate u_gate_held (
+    .clk        (clk),
+    .enable     (walk_state == WALK_FRESH),
+    .test_enable(scan_en),
+    .gated_clk  (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_step <= list_landing[63:32];
+    held_action <= list_landing[11:8];
+    held_index <= list_landing[5:0];
+  end
+
+  always_ff @(posedge clk) begin
     param_set_pole <= entry_index;
     param_set_value <= entry_action == ACTION_SET_1;
   end
@@ -426,10 +520,20 @@ module fault_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Ring read data gate
+  logic read_data_clock;
+
+  clock_gate u_gate_read_data (
+    .clk        (clk),
+    .enable     (register_access || cfg_state == CFG_READ_LAND),
+    .test_enable(scan_en),
+    .gated_clk  (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
     if (register_access) begin
       cfg_read_data <= {32'd0, register_read_value};
-    end else if (cfg_state == CFG_READ_LAND) begin
+    end else begin
       cfg_read_data <= list_landing;
     end
   end

@@ -24,6 +24,7 @@ module flop_fifo #(
   logic [INDEX_WIDTH:0]   count;
   logic                   push_taken;
   logic                   pop_taken;
+  logic [DEPTH-1:0]       entry_clock;
 
   assign empty = count == '0;
   assign full = count == FULL_COUNT;
@@ -61,9 +62,17 @@ module flop_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_taken) begin
-      storage[write_index] <= push_data;
+  // Entry clock gates
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : entry_gates
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push_taken && write_index == INDEX_WIDTH'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock[entry])
+    );
+
+    always_ff @(posedge entry_clock[entry]) begin
+      storage[entry] <= push_data;
     end
   end
 

@@ -71,6 +71,7 @@ module history_recorder #(
   logic [PENDING-1:0] pending_select;
   logic [40:0]        pending_stamp [PENDING];
   logic [7:0]         command_kinds [16];
+  logic [PENDING-1:0] pending_clock;
 
   for (genvar breaker = 0; breaker < 16; breaker++) begin : breaker_groups
     logic [7:0] kinds;
@@ -80,10 +81,8 @@ module history_recorder #(
     assign group_event[3 * breaker + 1] = contact_input_valid[breaker] && kinds[4];
     assign group_event[3 * breaker + 2] = contact_input_valid[breaker] && kinds[5];
 
-    always_ff @(posedge clk) begin
-      if (pending_load[3 * breaker]) begin
-        command_kinds[breaker] <= kinds & 8'h4F;
-      end
+    always_ff @(posedge pending_clock[3 * breaker]) begin
+      command_kinds[breaker] <= kinds & 8'h4F;
     end
   end
 
@@ -101,11 +100,17 @@ module history_recorder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < PENDING; index++) begin
-      if (pending_load[index]) begin
-        pending_stamp[index] <= input_stamp;
-      end
+  // Pending entry clock gates
+  for (genvar index = 0; index < PENDING; index++) begin : pending_gates
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pending_load[index]),
+      .test_enable (scan_en),
+      .gated_clk   (pending_clock[index])
+    );
+
+    always_ff @(posedge pending_clock[index]) begin
+      pending_stamp[index] <= input_stamp;
     end
   end
 
@@ -271,26 +276,73 @@ module history_recorder #(
   assign arc_grant = cfg_state == CFG_ACCESS && memory_region && cfg_address[8] && !arc_store;
   assign memory_grant = contact_grant || arc_grant;
 
-  // Pointers, the recorder advancing and the host reading
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Pointer clock gates
+  // These gates also open during reset, so that the pointers see the reset at a
+  // clock edge even when the synchronized reset starts low and never falls, as
+  // it does at power-up in simulation.
+  logic contact_write_clock;
+  logic contact_read_clock;
+  logic arc_write_clock;
+  logic arc_read_clock;
+
+  clock_gate u_gate_contact_write_pointer (
+    .clk         (clk),
+    .enable      (contact_store || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (contact_write_clock)
+  );
+
+  clock_gate u_gate_contact_read_pointer (
+    .clk         (clk),
+    .enable      (register_write && cfg_address[7:0] == 8'h01 || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (contact_read_clock)
+  );
+
+  clock_gate u_gate_arc_write_pointer (
+    .clk         (clk),
+    .enable      (arc_store || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (arc_write_clock)
+  );
+
+  clock_gate u_gate_arc_read_pointer (
+    .clk         (clk),
+    .enable      (register_write && cfg_address[7:0] == 8'h03 || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (arc_read_clock)
+  );
+
+  // Pointers
+  always_ff @(posedge contact_write_clock or negedge rst_n) begin
     if (!rst_n) begin
       contact_write_pointer <= '0;
+    end else begin
+      contact_write_pointer <= contact_write_pointer + 8'd1;
+    end
+  end
+
+  always_ff @(posedge contact_read_clock or negedge rst_n) begin
+    if (!rst_n) begin
       contact_read_pointer <= '0;
+    end else begin
+      contact_read_pointer <= cfg_write_data[7:0];
+    end
+  end
+
+  always_ff @(posedge arc_write_clock or negedge rst_n) begin
+    if (!rst_n) begin
       arc_write_pointer <= '0;
+    end else begin
+      arc_write_pointer <= arc_write_pointer + 8'd1;
+    end
+  end
+
+  always_ff @(posedge arc_read_clock or negedge rst_n) begin
+    if (!rst_n) begin
       arc_read_pointer <= '0;
     end else begin
-      if (contact_store) begin
-        contact_write_pointer <= contact_write_pointer + 8'd1;
-      end
-      if (arc_store) begin
-        arc_write_pointer <= arc_write_pointer + 8'd1;
-      end
-      if (register_write && cfg_address[7:0] == 8'h01) begin
-        contact_read_pointer <= cfg_write_data[7:0];
-      end
-      if (register_write && cfg_address[7:0] == 8'h03) begin
-        arc_read_pointer <= cfg_write_data[7:0];
-      end
+      arc_read_pointer <= cfg_write_data[7:0];
     end
   end
 
@@ -408,10 +460,20 @@ module history_recorder #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Read data clock gate
+  logic read_data_clock;
+
+  clock_gate u_gate_read_data (
+    .clk         (clk),
+    .enable      (register_access || cfg_state == CFG_READ_LAND),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
     if (register_access) begin
       cfg_read_data <= {32'd0, register_read_value};
-    end else if (cfg_state == CFG_READ_LAND) begin
+    end else begin
       cfg_read_data <= cfg_address[8] ? arc_landing : contact_landing;
     end
   end

@@ -113,28 +113,47 @@ module pole_state_file #(
     end
   end
 
-  // Entry update; a contact change wins over a ring write of G at the same edge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int entry = 0; entry < PPL; entry++) begin
+  // Entry loads
+  logic [PPL-1:0] entry_load;
+  logic [PPL-1:0] entry_clock;
+  logic [PPL-1:0] count_load;
+  logic [PPL-1:0] count_clock;
+
+  always_comb begin
+    for (int entry = 0; entry < PPL; entry++) begin
+      entry_load[entry] = close_hit[entry] || separate_hit[entry] || ring_g_hit[entry] || ring_flags_hit[entry] || param_set_hit[entry] || writeback_write[entry];
+      count_load[entry] = read_hit[entry] ^ writeback_hit[entry];
+    end
+  end
+
+  // Entry state gates
+  // Each gate here opens during reset too, so that its flops see the reset at
+  // a clock edge even when the synchronized reset starts low and never falls,
+  // as it does at power-up in simulation.
+  for (genvar entry = 0; entry < PPL; entry++) begin : entry_gates
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (entry_load[entry] || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clock[entry])
+    );
+
+    // A contact change wins over a ring write of G at the same edge
+    always_ff @(posedge entry_clock[entry] or negedge rst_n) begin
+      if (!rst_n) begin
         conductance[entry] <= POSITIVE_INFINITY;
-        closed[entry] <= 1'b1;
         extinct[entry] <= 1'b0;
         sign_valid[entry] <= 1'b0;
         last_sign[entry] <= 1'b0;
         param_set[entry] <= 1'b0;
         epoch[entry] <= 2'd0;
-      end
-    end else begin
-      for (int entry = 0; entry < PPL; entry++) begin
+      end else begin
         if (close_hit[entry]) begin
           conductance[entry] <= POSITIVE_INFINITY;
-          closed[entry] <= 1'b1;
           extinct[entry] <= 1'b0;
           sign_valid[entry] <= 1'b0;
         end else if (separate_hit[entry]) begin
           conductance[entry] <= g_open;
-          closed[entry] <= 1'b0;
           extinct[entry] <= 1'b0;
           sign_valid[entry] <= 1'b0;
         end else if (ring_g_hit[entry]) begin
@@ -159,19 +178,42 @@ module pole_state_file #(
     end
   end
 
-  // In-flight counts
+  // Contact flags
+  // The poles of a breaker hold the same flag, and synthesis keeps one flop
+  // for those in this file. Behind their entry gates they could not be merged,
+  // so the flags stay on the free-running clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int entry = 0; entry < PPL; entry++) begin
-        in_flight[entry] <= '0;
+        closed[entry] <= 1'b1;
       end
     end else begin
       for (int entry = 0; entry < PPL; entry++) begin
-        if (read_hit[entry] && !writeback_hit[entry]) begin
-          in_flight[entry] <= in_flight[entry] + 1'b1;
-        end else if (!read_hit[entry] && writeback_hit[entry]) begin
-          in_flight[entry] <= in_flight[entry] - 1'b1;
+        if (close_hit[entry]) begin
+          closed[entry] <= 1'b1;
+        end else if (separate_hit[entry]) begin
+          closed[entry] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // In-flight count gates
+  for (genvar entry = 0; entry < PPL; entry++) begin : count_gates
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (count_load[entry] || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (count_clock[entry])
+    );
+
+    always_ff @(posedge count_clock[entry] or negedge rst_n) begin
+      if (!rst_n) begin
+        in_flight[entry] <= '0;
+      end else if (read_hit[entry]) begin
+        in_flight[entry] <= in_flight[entry] + 1'b1;
+      end else begin
+        in_flight[entry] <= in_flight[entry] - 1'b1;
       end
     end
   end
@@ -223,10 +265,20 @@ module pole_state_file #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cfg_start && !ring_mapped) begin
+  // Ring read data gate
+  logic read_data_clock;
+
+  clock_gate u_gate_read_data (
+    .clk        (clk),
+    .enable     (cfg_start),
+    .test_enable(scan_en),
+    .gated_clk  (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
+    if (!ring_mapped) begin
       cfg_read_data <= '0;
-    end else if (cfg_start) begin
+    end else begin
       cfg_read_data <= cfg_address[0] ? {59'd0, ring_flags} : {32'd0, ring_g};
     end
   end
