@@ -69,7 +69,7 @@ $(RESULTS)/4_pdn.odb: $(RESULTS)/4_pdn.sum
 
 # Placement and scan stitching
 $(RESULTS)/5_place.sum: $(RESULTS)/4_pdn.odb FORCE
-	$(call input_sum,$< flow/place.tcl flow/scan_enable_budget.tcl flow/slices.tcl flow/scan_stitch.tcl $(SDC_FUNC) $(ESTIMATE_HOOK),$(FLOW_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS))
+	$(call input_sum,$< flow/place.tcl flow/scan_enable_budget.tcl flow/scan_enable_tree.tcl flow/slices.tcl flow/scan_stitch.tcl $(SDC_FUNC) $(ESTIMATE_HOOK),$(FLOW_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS))
 
 $(RESULTS)/5_place.odb: $(RESULTS)/5_place.sum
 	$(PLACE_RUN) -log $(RESULTS)/5_place.log flow/place.tcl > /dev/null
@@ -184,6 +184,24 @@ check-handoff-timing:
 	    $(call handoff_timing,slow,$(CELL_SLOW_LIB),$(SRAM_SLOW_LIB)); \
 	    $(call handoff_timing,fast,$(CELL_FAST_LIB),$(SRAM_FAST_LIB)); \
 	    exit $$status
+
+# Register and clock-tree power by unit, from the power report of a sign-off run on this layout
+POWER_SIGNOFF ?= build/signoff/$(DESIGN)
+.PHONY: report-power
+report-power:
+	python3 flow/power_by_unit.py --netlist $(RESULTS)/final.v --signoff $(POWER_SIGNOFF)
+
+# Scan enable tree of a layout at both corners, each in a session of its own
+SCAN_ENABLE_DEF ?= $(RESULTS)/6_cts.def
+SCAN_ENABLE_SPEF ?=
+.PHONY: report-scan-enable
+report-scan-enable:
+	for corner in slow fast; do \
+	    SCAN_ENABLE_DEF=$(SCAN_ENABLE_DEF) SCAN_ENABLE_SPEF=$(SCAN_ENABLE_SPEF) SCAN_ENABLE_CORNER=$$corner \
+	        openroad -no_init -no_splash -threads $(THREADS) -exit flow/scan_enable_report.tcl \
+	        > $(RESULTS)/scan_enable_$$corner.log 2>&1 || { tail -5 $(RESULTS)/scan_enable_$$corner.log; exit 1; }; \
+	    grep -v '^\[\|^read \|^wrote ' $(RESULTS)/scan_enable_$$corner.log | grep -v '^depth' ; \
+	done
 
 # Sign-off's feed points, from the routed grid
 power-sources: $(RESULTS)/final.def flow/power_sources.tcl

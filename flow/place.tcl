@@ -33,14 +33,20 @@ set sram_outputs [get_nets -of_objects $sram_pins]
 set_dont_touch $sram_outputs
 
 # Global placement
+# The scan enable is held at 0 here, so the placer's repair would buffer its net with no timing at all. It is kept
+# whole until its own tree goes in after placement.
+set scan_enable_net [get_nets -of_objects [get_ports scan_en]]
+set_dont_touch $scan_enable_net
 set options [list -density $::env(PLACE_DENSITY) -routability_driven]
 if {$::env(PLACE_TIMING_DRIVEN)} {
     lappend options -timing_driven
 }
 global_placement {*}$options
 
-# Scan chains, once the flops have places
+# Scan chains and the scan enable tree, once the flops have places
 source flow/scan_stitch.tcl
+unset_dont_touch $scan_enable_net
+source flow/scan_enable_tree.tcl
 
 # Port buffers and electrical repair
 # scan_en and scan_mode are held at 0 for functional timing. A port under case analysis gets no buffer, and its net

@@ -89,8 +89,12 @@ PORT_BUFFER = sg13g2_buf_4
 # named laneN_ or stageN_.
 SLICE_PLACEMENT = 1
 SLICE_REGISTERS = ^(lane|stage)[0-9]+_
+# Scan enable tree: the kit's fanout limit per buffer, and the cell of each level from the pins up, the last one for
+# every level above
+SCAN_ENABLE_FANOUT = 8
+SCAN_ENABLE_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 PLACE_SETTINGS = SIGNAL_LAYERS LAYER_ADJUSTMENTS PLACE_DENSITY PLACE_TIMING_DRIVEN PORT_BUFFER SLICE_PLACEMENT SLICE_REGISTERS \
-    SCAN_ENABLE_BUDGET \
+    SCAN_ENABLE_BUDGET SCAN_ENABLE_FANOUT SCAN_ENABLE_CELLS \
     SRAM MACRO_HALO LANE_STAGES
 
 # Clock tree
@@ -108,8 +112,10 @@ CTS_CLUSTER_DIAMETER = 60
 CTS_MAX_SKEW = 0.15
 SETUP_MARGIN = 0.25
 HOLD_MARGIN = 0.14
-# The scan enable tree's time in shift mode: the 40 ns shift period less the scan ports' input budget of 50%
-SCAN_ENABLE_BUDGET = 20.0
+# The scan enable tree's insertion target at the slow corner. Shift mode leaves it 20 ns (the 40 ns period less the
+# scan ports' 50% input budget), and repair sees only this part, because with the whole 20 ns it trades the slack
+# for fewer buffers and grows a chain.
+SCAN_ENABLE_BUDGET = 5.0
 CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN \
     SCAN_ENABLE_BUDGET SIGNAL_LAYERS LAYER_ADJUSTMENTS DONT_USE
 
