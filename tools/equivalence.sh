@@ -10,6 +10,9 @@ netlist=${NETLIST:-build/homer_ame/final.v}
 placed=${EQUIVALENCE_PLACED:-build/homer_ame/5_place.v}
 synthesized=${EQUIVALENCE_SYNTHESIZED:-build/homer_ame/1_synth.v}
 stages=${EQUIVALENCE_STAGES:-build/homer_ame/synth_stages}
+# A commit here takes the reference RTL from that commit instead of the checkout, to prove a later RTL equal to a
+# release's through its netlist.
+reference_commit=${EQUIVALENCE_REFERENCE:-}
 # 1 runs the check on a copy of the netlist with two inputs of one lane gate swapped, which must fail.
 corrupt=${EQUIVALENCE_CORRUPT:-0}
 threads=${EQUIVALENCE_THREADS:-4}
@@ -54,10 +57,26 @@ name=$(basename "$netlist" .v)
 if [[ "$corrupt" == 1 ]]; then
   name=${name}_corrupt
 fi
+if [[ -n "$reference_commit" ]]; then
+  name=${name}_$reference_commit
+fi
 run=$work/$name
 rm -rf "$run" "$work/$name".*
 mkdir -p "$run"
 start=$(date +%s)
+
+# Reference RTL of an earlier commit, with that commit's file list
+if [[ -n "$reference_commit" ]]; then
+  git rev-parse --verify --quiet "$reference_commit^{commit}" > /dev/null || fail "no commit $reference_commit"
+  mapfile -t design < <(git show "$reference_commit:design.json" | python3 -c 'import json, sys; print("\n".join(json.load(sys.stdin)["files"]))')
+  [[ ${#design[@]} -gt 1 ]] || fail "no RTL files in design.json of $reference_commit"
+  for file in "${design[@]}"; do
+    mkdir -p "$run/reference_rtl/$(dirname "$file")"
+    git show "$reference_commit:$file" > "$run/reference_rtl/$file" || fail "no $file in $reference_commit"
+  done
+  design=("${design[@]/#/$run/reference_rtl/}")
+  echo "reference RTL: commit $(git rev-parse --short "$reference_commit")"
+fi
 liberty="'$(realpath "$cell_lib")', '$(realpath "$sram_lib")'"
 fault=(--swap sg13g2_a21oi_1 A2 B1 'lane[0].u_arc_lane.u_mul_current.stage2_')
 
