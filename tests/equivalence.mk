@@ -3,7 +3,14 @@
 NETLIST ?= $(RESULTS)/final.v
 EQUIVALENCE_CORRUPT ?= 0
 
-.PHONY: equivalence
+.PHONY: equivalence equivalence-release
+
+# The RTL against release 1.0's, through the placed netlist, which make equivalence proves equal to this RTL
+RELEASE_REFERENCE = ab0e55d
 
 equivalence:
 	NETLIST='$(NETLIST)' EQUIVALENCE_CORRUPT='$(EQUIVALENCE_CORRUPT)' $(EQUIVALENCE_RUN)
+
+equivalence-release:
+	NETLIST='$(RESULTS)/5_place.v' EQUIVALENCE_REFERENCE='$(RELEASE_REFERENCE)' EQUIVALENCE_CORRUPT='$(EQUIVALENCE_CORRUPT)' \
+	    $(EQUIVALENCE_RUN)
