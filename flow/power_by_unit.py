@@ -190,7 +190,7 @@ def main():
 
     # Register groups: changes per clock cycle bound the load enable's duty from below
     print()
-    print(f"{'register group':60} {'unit':18} {'bits':>5} {'mW':>7} {"changes":>8}")
+    print(f"{'register group':60} {'unit':18} {'bits':>5} {'mW':>7} {'changes':>8}")
     ranked = sorted(groups.items(), key=lambda item: -item[1][1])
     for name, (bits, group_power, changes, unit) in ranked[:options.groups]:
         print(f"{name:60} {unit:18} {bits:5d} {1e3 * group_power:7.3f} {changes / bits:8.5f}")
