@@ -277,18 +277,12 @@ module playback_streamer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      remaining <= '0;
       outstanding <= '0;
       request_valid <= 1'b0;
       data_valid <= 1'b0;
       landed_valid <= 1'b0;
       amp_pb_valid <= 1'b0;
     end else begin
-      if (handover_go) begin
-        remaining <= pb_select;
-      end else if (issue) begin
-        remaining <= remaining & ~issue_bit;
-      end
       if (issue && !prefetch_pop) begin
         outstanding <= outstanding + 3'd1;
       end else if (prefetch_pop && !issue) begin
@@ -300,6 +294,29 @@ module playback_streamer #(
       if (output_load) begin
         amp_pb_valid <= !prefetch_empty;
       end
+    end
+  end
+
+  // Remaining poles
+  // Gates in front of registers with a reset also open while the reset is low.
+  // A reset that is low from power-up has no falling edge in simulation, so
+  // these registers take their reset value only at a clock edge.
+  logic remaining_clock;
+
+  clock_gate u_gate_remaining (
+    .clk        (clk),
+    .enable     (handover_go || issue || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (remaining_clock)
+  );
+
+  always_ff @(posedge remaining_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= '0;
+    end else if (handover_go) begin
+      remaining <= pb_select;
+    end else begin
+      remaining <= remaining & ~issue_bit;
     end
   end
 
@@ -360,16 +377,37 @@ module playback_streamer #(
   assign buffer_grant[1] = cfg_state == CFG_ACCESS && memory_region && cfg_address[8] && !merge_write[1] && !stream_read[1];
   assign memory_grant = buffer_grant != '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Pole selection
+  logic select_low_clock;
+  logic select_high_clock;
+
+  clock_gate u_gate_select_low (
+    .clk        (clk),
+    .enable     ((register_write && cfg_address[7:0] == 8'h00) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (select_low_clock)
+  );
+
+  clock_gate u_gate_select_high (
+    .clk        (clk),
+    .enable     ((register_write && cfg_address[7:0] == 8'h01) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (select_high_clock)
+  );
+
+  always_ff @(posedge select_low_clock or negedge rst_n) begin
     if (!rst_n) begin
-      pb_select <= '0;
+      pb_select[31:0] <= '0;
     end else begin
-      if (register_write && cfg_address[7:0] == 8'h00) begin
-        pb_select[31:0] <= cfg_write_data[31:0];
-      end
-      if (register_write && cfg_address[7:0] == 8'h01) begin
-        pb_select[47:32] <= cfg_write_data[15:0];
-      end
+      pb_select[31:0] <= cfg_write_data[31:0];
+    end
+  end
+
+  always_ff @(posedge select_high_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pb_select[47:32] <= '0;
+    end else begin
+      pb_select[47:32] <= cfg_write_data[15:0];
     end
   end
 
@@ -503,10 +541,20 @@ module playback_streamer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Read data
+  logic read_data_clock;
+
+  clock_gate u_gate_read_data (
+    .clk        (clk),
+    .enable     (register_access || cfg_state == CFG_READ_LAND),
+    .test_enable(scan_en),
+    .gated_clk  (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
     if (register_access) begin
       cfg_read_data <= {32'd0, register_read_value};
-    end else if (cfg_state == CFG_READ_LAND) begin
+    end else begin
       cfg_read_data <= buffer_landing[cfg_address[8]];
     end
   end

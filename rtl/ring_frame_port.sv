@@ -6,6 +6,7 @@
 module ring_frame_port (
   input  logic        ring_clk,
   input  logic        ring_reset_n,
+  input  logic        scan_en,
   input  logic [7:0]  ring_din,
   input  logic        ring_frame_in,
   output logic [7:0]  ring_dout,
@@ -83,21 +84,42 @@ module ring_frame_port (
   end
 
   always_ff @(posedge ring_clk) begin
-    if (frame_byte) begin
-      case (byte_index)
-        4'd1: begin
-          command_status <= (pin_data == 8'h00);
-          command_write <= (pin_data == 8'h01);
-          command_read <= (pin_data == 8'h02);
-        end
-        4'd2: frame_address[15:8] <= pin_data;
-        4'd3: frame_address[7:0] <= pin_data;
-        4'd4: frame_data[31:24] <= pin_data;
-        4'd5: frame_data[23:16] <= pin_data;
-        4'd6: frame_data[15:8] <= pin_data;
-        4'd7: frame_data[7:0] <= pin_data;
-        default: ;
-      endcase
+    if (frame_byte && (byte_index == 4'd1)) begin
+      command_status <= (pin_data == 8'h00);
+      command_write <= (pin_data == 8'h01);
+      command_read <= (pin_data == 8'h02);
+    end
+  end
+
+  // Address bytes 2 and 3
+  logic [1:0] address_byte_clock;
+
+  for (genvar field = 0; field < 2; field++) begin : address_byte_gates
+    clock_gate u_gate (
+      .clk        (ring_clk),
+      .enable     (frame_byte && (byte_index == 4'(2 + field))),
+      .test_enable(scan_en),
+      .gated_clk  (address_byte_clock[field])
+    );
+
+    always_ff @(posedge address_byte_clock[field]) begin
+      frame_address[15 - 8 * field -: 8] <= pin_data;
+    end
+  end
+
+  // Data bytes 4 to 7
+  logic [3:0] data_byte_clock;
+
+  for (genvar field = 0; field < 4; field++) begin : data_byte_gates
+    clock_gate u_gate (
+      .clk        (ring_clk),
+      .enable     (frame_byte && (byte_index == 4'(4 + field))),
+      .test_enable(scan_en),
+      .gated_clk  (data_byte_clock[field])
+    );
+
+    always_ff @(posedge data_byte_clock[field]) begin
+      frame_data[31 - 8 * field -: 8] <= pin_data;
     end
   end
 
@@ -136,20 +158,39 @@ module ring_frame_port (
   end
 
   // Held while the request is high
-  always_ff @(posedge ring_clk) begin
-    if (start) begin
-      request_write <= command_write;
-      request_read <= command_read;
-      request_address <= frame_address;
-      request_data <= frame_data;
-    end
+  logic held_clock;
+
+  clock_gate u_gate_held (
+    .clk        (ring_clk),
+    .enable     (start),
+    .test_enable(scan_en),
+    .gated_clk  (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    request_write <= command_write;
+    request_read <= command_read;
+    request_address <= frame_address;
+    request_data <= frame_data;
   end
 
   // Last completed read, zero for a read of an unmapped address
-  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+  // The gate also opens while the ring reset is low. A reset that is low from
+  // power-up has no falling edge in simulation, so the register takes its
+  // reset value only at a clock edge.
+  logic read_data_clock;
+
+  clock_gate u_gate_read_data (
+    .clk        (ring_clk),
+    .enable     ((request && acknowledge && request_read) || !ring_reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
       read_data <= 32'd0;
-    end else if (request && acknowledge && request_read) begin
+    end else begin
       read_data <= response_data;
     end
   end

@@ -10,6 +10,7 @@ module ring_register_block #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  request,
   input  logic                  request_write,
@@ -114,12 +115,19 @@ module ring_register_block #(
   logic [16:0]           hazard_sum;
 
   // Capture at the rising request
-  always_ff @(posedge clk) begin
-    if ((state == IDLE) && request) begin
-      access_write <= request_write;
-      access_address <= request_address;
-      access_data <= request_data;
-    end
+  logic access_clock;
+
+  clock_gate u_gate_access (
+    .clk        (clk),
+    .enable     ((state == IDLE) && request),
+    .test_enable(scan_en),
+    .gated_clk  (access_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
+    access_write <= request_write;
+    access_address <= request_address;
+    access_data <= request_data;
   end
 
   // Region decode
@@ -142,11 +150,19 @@ module ring_register_block #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == DECODE) begin
-      unit_select <= unit_hit;
-      own_select <= own_hit;
-    end
+  // Decoded target
+  logic select_clock;
+
+  clock_gate u_gate_select (
+    .clk        (clk),
+    .enable     (state == DECODE),
+    .test_enable(scan_en),
+    .gated_clk  (select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
+    unit_select <= unit_hit;
+    own_select <= own_hit;
   end
 
   // Unit answer
@@ -212,11 +228,20 @@ module ring_register_block #(
   end
 
   // Outcome, held while the acknowledge is high
-  always_ff @(posedge clk) begin
-    if ((state == ISSUE) && !(|unit_select)) begin
+  logic response_clock;
+
+  clock_gate u_gate_response (
+    .clk        (clk),
+    .enable     (finish),
+    .test_enable(scan_en),
+    .gated_clk  (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    if (state == ISSUE) begin
       response_bad <= !own_select;
       response_data <= own_select ? own_read_data : 32'd0;
-    end else if ((state == WAIT_UNIT) && unit_done) begin
+    end else begin
       response_bad <= unit_bad;
       response_data <= unit_bad ? 32'd0 : unit_read_data[31:0];
     end
@@ -245,28 +270,95 @@ module ring_register_block #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Write data high half
+  // Gates in front of registers with a reset also open while the reset is low.
+  // A reset that is low from power-up has no falling edge in simulation, so
+  // these registers take their reset value only at a clock edge.
+  logic wdata_hi_clock;
+
+  clock_gate u_gate_wdata_hi (
+    .clk        (clk),
+    .enable     ((own_write && (access_address[3:0] == ADDRESS_WDATA_HI)) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (wdata_hi_clock)
+  );
+
+  always_ff @(posedge wdata_hi_clock or negedge rst_n) begin
     if (!rst_n) begin
       wdata_hi <= 32'd0;
+    end else begin
+      wdata_hi <= access_data;
+    end
+  end
+
+  // Open conductance
+  logic g_open_clock;
+
+  clock_gate u_gate_g_open (
+    .clk        (clk),
+    .enable     ((own_write && (access_address[3:0] == ADDRESS_G_OPEN)) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (g_open_clock)
+  );
+
+  always_ff @(posedge g_open_clock or negedge rst_n) begin
+    if (!rst_n) begin
       g_open <= G_OPEN_RESET;
+    end else begin
+      g_open <= access_data;
+    end
+  end
+
+  // Extinction threshold
+  logic g_ext_clock;
+
+  clock_gate u_gate_g_ext (
+    .clk        (clk),
+    .enable     ((own_write && (access_address[3:0] == ADDRESS_G_EXT)) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (g_ext_clock)
+  );
+
+  always_ff @(posedge g_ext_clock or negedge rst_n) begin
+    if (!rst_n) begin
       g_ext <= G_EXT_RESET;
+    end else begin
+      g_ext <= access_data;
+    end
+  end
+
+  // Conductance floor
+  logic g_min_clock;
+
+  clock_gate u_gate_g_min (
+    .clk        (clk),
+    .enable     ((own_write && (access_address[3:0] == ADDRESS_G_MIN)) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (g_min_clock)
+  );
+
+  always_ff @(posedge g_min_clock or negedge rst_n) begin
+    if (!rst_n) begin
       g_min <= G_MIN_RESET;
-    end else if (own_write) begin
-      case (access_address[3:0])
-        ADDRESS_WDATA_HI: wdata_hi <= access_data;
-        ADDRESS_G_OPEN: g_open <= access_data;
-        ADDRESS_G_EXT: g_ext <= access_data;
-        ADDRESS_G_MIN: g_min <= access_data;
-        default: ;
-      endcase
+    end else begin
+      g_min <= access_data;
     end
   end
 
   // High half of a memory read
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic rdata_hi_clock;
+
+  clock_gate u_gate_rdata_hi (
+    .clk        (clk),
+    .enable     (((state == WAIT_UNIT) && unit_done && !unit_bad && memory_access && !access_write) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (rdata_hi_clock)
+  );
+
+  always_ff @(posedge rdata_hi_clock or negedge rst_n) begin
     if (!rst_n) begin
       rdata_hi <= 32'd0;
-    end else if ((state == WAIT_UNIT) && unit_done && !unit_bad && memory_access && !access_write) begin
+    end else begin
       rdata_hi <= unit_read_data[63:32];
     end
   end

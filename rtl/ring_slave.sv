@@ -98,6 +98,7 @@ module ring_slave #(
   ring_frame_port u_frame_port (
     .ring_clk        (ring_clk),
     .ring_reset_n    (ring_reset_n),
+    .scan_en         (scan_en),
     .ring_din        (ring_din),
     .ring_frame_in   (ring_frame_in),
     .ring_dout       (ring_dout),
@@ -117,6 +118,7 @@ module ring_slave #(
   ) u_register_block (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .request            (request_core),
     .request_write      (request_write),
     .request_address    (request_address),
