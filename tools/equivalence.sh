@@ -33,7 +33,7 @@ fail() {
 for tool in gatesyn eqcheck python3 realpath; do
   command -v "$tool" > /dev/null || fail "missing tool $tool"
 done
-for file in "$netlist" "$cell_lib" "$sram_lib" tools/equivalence.yaml tools/equivalence_layout.yaml; do
+for file in "$netlist" "$cell_lib" "$sram_lib" tools/equivalence.yaml tools/equivalence_layout.yaml tools/equivalence_release.yaml; do
   [[ -f "$file" ]] || fail "missing $file"
 done
 [[ -f "$stages/ladder.txt" ]] || fail "missing synthesis stages in $stages"
@@ -132,7 +132,11 @@ if [[ "$corrupt" == 1 && "$first" == "$netlist" ]]; then
 fi
 python3 tools/equivalence_netlist.py "$first" "$run/first.v" "${options[@]}" || fail "no copy of $first"
 echo "reference: $first"
-prove reference tools/equivalence.yaml "$name/reference.v" "$name/first.v"
+template=tools/equivalence.yaml
+if [[ -n "$reference_commit" ]]; then
+  template=tools/equivalence_release.yaml
+fi
+prove reference "$template" "$name/reference.v" "$name/first.v"
 
 # Placed netlist against the later one, with scan_en free and scan_out compared
 if [[ "$first" != "$netlist" ]]; then
