@@ -189,7 +189,7 @@ check-handoff-timing:
 POWER_SIGNOFF ?= build/signoff/$(DESIGN)
 .PHONY: report-power
 report-power:
-	python3 flow/power_by_unit.py --netlist $(RESULTS)/final.v --signoff $(POWER_SIGNOFF)
+	python3 flow/power_by_unit.py --netlist $(RESULTS)/final.v --signoff $(POWER_SIGNOFF) --liberty $(CELL_SLOW_LIB)
 
 # Scan enable tree of a layout at both corners, each in a session of its own
 SCAN_ENABLE_DEF ?= $(RESULTS)/6_cts.def

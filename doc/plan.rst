@@ -210,10 +210,100 @@ sg13g2_slgcp_1. A group's enable is the OR of the valid bits entering each of
 its stages, so the last words of a step drain through the group. The valid bits and every write enable stay on
 the free-running clock. The gate's test enable is ``scan_en``.
 
+The control units hold most of their registers for many cycles. A pole-state
+entry changes about once a step, a pending stamp once per contact event and a
+delay register only on a ring write. Clocked in every cycle, these registers
+took 58 mW of release 1.0's 94 mW, and their share of the clock tree 24 mW
+more (measurement m1). So each such group has its own ``clock_gate``, whose
+enable is exactly the group's load condition. Every register holds the same
+value in every cycle as it did at release 1.0, and the gate is the only path
+that holds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Gated groups
+   * - pole-state file
+     - 97
+     - each entry's state, each entry's in-flight count, ring read data
+   * - fault sequencer
+     - 52
+     - each breaker's timer and state, open delay and close delay; step count,
+       list pointer, held event, ring read data
+   * - history recorder
+     - 85
+     - each pending entry's stamp and kinds, the 32 arc queue entries, the four
+       ring pointers, ring read data
+   * - playback streamer
+     - 25
+     - the 16 sample FIFO and 5 prefetch entries, remaining poles, the two
+       halves of the pole selection, ring read data
+   * - ring slave
+     - 16
+     - on ``clk`` the captured access, decoded target, response, write data
+       high half, ``g_open``, ``g_ext``, ``g_min`` and read data high half; on
+       ``ring_clk`` the frame address and data bytes, the held request and the
+       read data
+
+Some registers stay on the free-running clock. Valid bits, handshakes, state
+machines, counters and pulses change often, or are the enables themselves.
+Port registers and SRAM landing flops load in every cycle. The input and
+write stages of the recorder and the streamer also load in every cycle, and a
+gate on their valid would change what they hold in idle cycles, so the RTL
+would no longer be provably equal to release 1.0's. The pole-state file's
+contact flags stay too, since synthesis keeps one flop for the three poles
+of a breaker and per-entry gates would split them. Groups of fewer than about
+six bits are not worth a gate.
+
+A gate in front of registers with an asynchronous reset is also opened by
+that reset. A reset that is low from power-up has no falling edge in
+simulation, so without this the registers would take their reset value only
+at a clock edge, which the gate withholds. At the edge where the reset ends
+the gate is still open, so the removal check at those registers, which
+sign-off times, keeps that edge inside the reset.
+
 Full scan has 16 chains, 15 on ``clk`` and one on ``ring_clk``. The flops are
 swapped to scan flops after the floorplan and stitched by placement after a
 first global placement. No chain mixes the clocks, and no chain ends on a
 synchronizer's first stage.
+
+Scan enable distribution
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_en`` reaches every scan flop and every clock gate's test enable,
+19,011 pins at release 1.1. In shift mode the tester drives it with the scan
+ports' input budget, half of the 40 ns period, so the tree and the pins'
+setup time have 20 ns. We design the tree for an insertion delay of at most
+5 ns at the slow corner, which keeps at least 15 ns of that budget in hand.
+Repair, which trades any slack it sees for smaller cells, gets 3.5 ns
+(``SCAN_ENABLE_BUDGET``). It needs less than the target because the clock
+gates' test enables see their clock about 0.9 ns before the registers do and
+need 0.5 ns of setup. At the fast corner the tester's minimum delay is 0
+at the mean clock arrival, and ``clk`` reaches its registers about 0.74 ns
+after its pin (sign-off r4). Every pin's scan enable must arrive after its
+clock, so the tree's own insertion at the fast corner has to exceed the
+clock's by the hold time and 50 ps of uncertainty. The tree meets this by its
+depth, without delay cells.
+
+The kit limits every output to 8 loads, so the tree has five levels
+(8\ :sup:`5` = 32,768 covers 19,011 pins). ``flow/scan_enable_tree.tcl``
+builds it right after global placement. It takes the pins on the port's net,
+halves them along the wider side of their bounding box until each group
+holds 8, puts a buffer at each group's centre, and does the same with those
+buffers, level by level, up to one root at the middle of the core. Leaves are
+``sg13g2_buf_2``, then ``buf_4``, ``buf_8`` and ``buf_16``. Every pin is then
+five buffers from the root, and the insertion delay differs only by wire.
+Repair afterwards adds repeaters on the long upper wires and on the 2 mm from
+the west pin to the root. The placer's own repair, which runs while
+``scan_en`` is held at 0 and has no timing for it, must not touch the net, so
+it is kept whole until the tree is built (measurement m1 found a chain 118
+deep from that repair).
+
+At 8 loads a buffer the tree needs at least 2,377 + 298 + 38 + 5 + 1 = 2,719
+buffers. Half of release 1.0's 3,682 would need more than 10 loads on each
+leaf buffer, so that count can't be reached within the kit's fanout limit.
 
 Port budgets
 ------------

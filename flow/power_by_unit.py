@@ -91,11 +91,28 @@ def read_activity(path):
     return activity
 
 
+def read_areas(path):
+    areas = {}
+    cell = None
+    for line in open(path):
+        match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if match:
+            cell = match.group(1)
+            continue
+        match = re.match(r"\s*area\s*:\s*([0-9.eE+-]+)", line)
+        if match and cell and cell not in areas:
+            areas[cell] = float(match.group(1))
+    if not areas:
+        fail(f"no cell areas in {path}")
+    return areas
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--signoff", required=True, help="sign-off run folder holding power/ and activity/")
     parser.add_argument("--groups", type=int, default=25, help="register groups to list, largest power first")
+    parser.add_argument("--liberty", help="cell library whose areas count the layout's standard cells")
     options = parser.parse_args()
 
     cells, drivers, loads = read_netlist(options.netlist)
@@ -177,6 +194,13 @@ def main():
           f"{1e3 * sum(gate_power.values()):9.2f} {1e3 * sum(tree_power.values()):8.2f}")
     print(f"clock tree: {tree_cells} buffers and inverters, {1e3 * sum(power[node] for node in tree if not CLOCK_GATE.search(cells[node])):.2f} mW")
     print(f"all instances: {1e3 * sum(power.values()):.2f} mW")
+    if options.liberty:
+        areas = read_areas(options.liberty)
+        standard = [cell for cell in cells.values() if cell.startswith("sg13g2_") and "fill" not in cell]
+        unknown = sorted({cell for cell in standard if cell not in areas})
+        if unknown:
+            fail(f"no area for {unknown[0]} in {options.liberty}")
+        print(f"standard cells: {len(standard)}, {sum(areas[cell] for cell in standard):.0f} um2 (fill aside)")
 
     # Clock gates: their enable's duty is the GATE pin's share of time high
     print()

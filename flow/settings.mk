@@ -112,10 +112,11 @@ CTS_CLUSTER_DIAMETER = 60
 CTS_MAX_SKEW = 0.15
 SETUP_MARGIN = 0.25
 HOLD_MARGIN = 0.14
-# The scan enable tree's insertion target at the slow corner. Shift mode leaves it 20 ns (the 40 ns period less the
-# scan ports' 50% input budget), and repair sees only this part, because with the whole 20 ns it trades the slack
-# for fewer buffers and grows a chain.
-SCAN_ENABLE_BUDGET = 5.0
+# The scan enable tree's budget in repair. Shift mode leaves the tree 20 ns (the 40 ns period less the scan ports' 50%
+# input budget), and the tree is designed for 5 ns of it. Repair sees less, since it trades any slack left for
+# smaller cells. The clock gates' test enables see their clock about 0.9 ns before the registers do and need 0.5 ns
+# of setup, so a budget of 5 ns left them 14.3 ns of shift slack, and 3.5 ns leaves them 15.6 ns.
+SCAN_ENABLE_BUDGET = 3.5
 CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN \
     SCAN_ENABLE_BUDGET SIGNAL_LAYERS LAYER_ADJUSTMENTS DONT_USE
 
