@@ -9,6 +9,8 @@ module fault_sequencer #(
   input  logic         clk,
   input  logic         scan_en,
   input  logic         rst_n,
+
+  input  logic         gate_reset_n,
   input  logic         step_strobe,
   input  logic [15:0]  amp_trip_pin,
   input  logic [15:0]  amp_close_pin,
@@ -62,11 +64,13 @@ module fault_sequencer #(
   // Each gate of reset flops opens during reset too, so that its flops see the
   // reset at a clock edge even when the synchronized reset starts low and never
   // falls, as it does at power-up in simulation.
+  // That reset comes from the synchronizer's last flop without the test bypass,
+  // so that the reset pin itself reaches no logic.
   logic step_count_clock;
 
   clock_gate u_gate_step_count (
     .clk        (clk),
-    .enable     (step_strobe || !rst_n),
+    .enable     (step_strobe || !gate_reset_n),
     .test_enable(scan_en),
     .gated_clk  (step_count_clock)
   );
@@ -232,7 +236,7 @@ module fault_sequencer #(
     // State and timer gate
     clock_gate u_gate_timer (
       .clk        (clk),
-      .enable     (timer_load || !rst_n),
+      .enable     (timer_load || !gate_reset_n),
       .test_enable(scan_en),
       .gated_clk  (timer_clock)
     );
@@ -250,7 +254,7 @@ module fault_sequencer #(
     // Opening delay gate
     clock_gate u_gate_open_delay (
       .clk        (clk),
-      .enable     (open_delay_load || !rst_n),
+      .enable     (open_delay_load || !gate_reset_n),
       .test_enable(scan_en),
       .gated_clk  (open_delay_clock)
     );
@@ -266,7 +270,7 @@ module fault_sequencer #(
     // Closing delay gate
     clock_gate u_gate_close_delay (
       .clk        (clk),
-      .enable     (close_delay_load || !rst_n),
+      .enable     (close_delay_load || !gate_reset_n),
       .test_enable(scan_en),
       .gated_clk  (close_delay_clock)
     );
@@ -380,7 +384,7 @@ module fault_sequencer #(
 
   clock_gate u_gate_pointer (
     .clk        (clk),
-    .enable     (pointer_write || walker_act || !rst_n),
+    .enable     (pointer_write || walker_act || !gate_reset_n),
     .test_enable(scan_en),
     .gated_clk  (pointer_clock)
   );

@@ -9,6 +9,8 @@ module history_recorder #(
   input  logic               clk,
   input  logic               scan_en,
   input  logic               rst_n,
+
+  input  logic               gate_reset_n,
   input  logic [40:0]        timestamp,
   input  logic [15:0]        contact_event_valid,
   input  logic [127:0]       contact_event_kinds,
@@ -280,6 +282,8 @@ module history_recorder #(
   // These gates also open during reset, so that the pointers see the reset at a
   // clock edge even when the synchronized reset starts low and never falls, as
   // it does at power-up in simulation.
+  // That reset comes from the synchronizer's last flop without the test bypass,
+  // so that the reset pin itself reaches no logic.
   logic contact_write_clock;
   logic contact_read_clock;
   logic arc_write_clock;
@@ -287,28 +291,28 @@ module history_recorder #(
 
   clock_gate u_gate_contact_write_pointer (
     .clk         (clk),
-    .enable      (contact_store || !rst_n),
+    .enable      (contact_store || !gate_reset_n),
     .test_enable (scan_en),
     .gated_clk   (contact_write_clock)
   );
 
   clock_gate u_gate_contact_read_pointer (
     .clk         (clk),
-    .enable      (register_write && cfg_address[7:0] == 8'h01 || !rst_n),
+    .enable      (register_write && cfg_address[7:0] == 8'h01 || !gate_reset_n),
     .test_enable (scan_en),
     .gated_clk   (contact_read_clock)
   );
 
   clock_gate u_gate_arc_write_pointer (
     .clk         (clk),
-    .enable      (arc_store || !rst_n),
+    .enable      (arc_store || !gate_reset_n),
     .test_enable (scan_en),
     .gated_clk   (arc_write_clock)
   );
 
   clock_gate u_gate_arc_read_pointer (
     .clk         (clk),
-    .enable      (register_write && cfg_address[7:0] == 8'h03 || !rst_n),
+    .enable      (register_write && cfg_address[7:0] == 8'h03 || !gate_reset_n),
     .test_enable (scan_en),
     .gated_clk   (arc_read_clock)
   );

@@ -42,6 +42,8 @@ module homer_ame #(
 
   logic                core_rst_n;
 
+  logic                gate_reset_n;
+
   logic                step_pin;
   logic                strobe_trunk;
   logic                strobe_sequencer;
@@ -102,8 +104,9 @@ module homer_ame #(
   reset_sync u_core_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_rst_n)
+    .scan_mode     (scan_mode),
+    .rst_n_out     (core_rst_n),
+    .rst_n_clocked (gate_reset_n)
   );
 
   // Input port registers
@@ -226,6 +229,7 @@ module homer_ame #(
       .clk                  (clk),
       .scan_en              (scan_en),
       .rst_n                (core_rst_n),
+      .gate_reset_n         (gate_reset_n),
       .g_open               (g_open),
       .state_read_valid     (state_read_valid),
       .state_read_index     (state_read_index),
@@ -260,6 +264,7 @@ module homer_ame #(
     .clk                 (clk),
     .scan_en             (scan_en),
     .rst_n               (core_rst_n),
+    .gate_reset_n        (gate_reset_n),
     .step_strobe         (strobe_sequencer),
     .amp_trip_pin        (trip_pin),
     .amp_close_pin       (close_pin),
@@ -289,6 +294,7 @@ module homer_ame #(
     .clk                 (clk),
     .scan_en             (scan_en),
     .rst_n               (core_rst_n),
+    .gate_reset_n        (gate_reset_n),
     .timestamp           ({step_count, cycle_count}),
     .contact_event_valid (contact_event_valid),
     .contact_event_kinds (contact_event_kinds),
@@ -312,6 +318,7 @@ module homer_ame #(
     .clk                (clk),
     .scan_en            (scan_en),
     .rst_n              (core_rst_n),
+    .gate_reset_n       (gate_reset_n),
     .step_strobe        (strobe_playback),
     .step_count         (step_count),
     .sample_valid       (sample_valid),
@@ -344,6 +351,7 @@ module homer_ame #(
     .ring_frame_out     (ring_frame_out),
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .gate_reset_n       (gate_reset_n),
     .rst_n_pin          (rst_n),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),

@@ -10,6 +10,8 @@ module playback_streamer #(
   input  logic                clk,
   input  logic                scan_en,
   input  logic                rst_n,
+
+  input  logic                gate_reset_n,
   input  logic                step_strobe,
   input  logic [31:0]         step_count,
   input  logic [LANES-1:0]    sample_valid,
@@ -301,11 +303,13 @@ module playback_streamer #(
   // Gates in front of registers with a reset also open while the reset is low.
   // A reset that is low from power-up has no falling edge in simulation, so
   // these registers take their reset value only at a clock edge.
+  // That reset comes from the synchronizer's last flop without the test bypass,
+  // so that the reset pin itself reaches no logic.
   logic remaining_clock;
 
   clock_gate u_gate_remaining (
     .clk        (clk),
-    .enable     (handover_go || issue || !rst_n),
+    .enable     (handover_go || issue || !gate_reset_n),
     .test_enable(scan_en),
     .gated_clk  (remaining_clock)
   );
@@ -383,14 +387,14 @@ module playback_streamer #(
 
   clock_gate u_gate_select_low (
     .clk        (clk),
-    .enable     ((register_write && cfg_address[7:0] == 8'h00) || !rst_n),
+    .enable     ((register_write && cfg_address[7:0] == 8'h00) || !gate_reset_n),
     .test_enable(scan_en),
     .gated_clk  (select_low_clock)
   );
 
   clock_gate u_gate_select_high (
     .clk        (clk),
-    .enable     ((register_write && cfg_address[7:0] == 8'h01) || !rst_n),
+    .enable     ((register_write && cfg_address[7:0] == 8'h01) || !gate_reset_n),
     .test_enable(scan_en),
     .gated_clk  (select_high_clock)
   );

@@ -10,6 +10,8 @@ module pole_state_file #(
   input  logic        clk,
   input  logic        scan_en,
   input  logic        rst_n,
+
+  input  logic        gate_reset_n,
   input  logic [31:0] g_open,
 
   input  logic        state_read_valid,
@@ -130,10 +132,12 @@ module pole_state_file #(
   // Each gate here opens during reset too, so that its flops see the reset at
   // a clock edge even when the synchronized reset starts low and never falls,
   // as it does at power-up in simulation.
+  // That reset comes from the synchronizer's last flop without the test bypass,
+  // so that the reset pin itself reaches no logic.
   for (genvar entry = 0; entry < PPL; entry++) begin : entry_gates
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (entry_load[entry] || !rst_n),
+      .enable     (entry_load[entry] || !gate_reset_n),
       .test_enable(scan_en),
       .gated_clk  (entry_clock[entry])
     );
@@ -202,7 +206,7 @@ module pole_state_file #(
   for (genvar entry = 0; entry < PPL; entry++) begin : count_gates
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (count_load[entry] || !rst_n),
+      .enable     (count_load[entry] || !gate_reset_n),
       .test_enable(scan_en),
       .gated_clk  (count_clock[entry])
     );

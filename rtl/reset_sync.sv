@@ -3,7 +3,8 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic scan_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_clocked
 );
 
   logic first_stage;
@@ -17,5 +18,8 @@ module reset_sync (
   end
 
   assign rst_n_out = scan_mode ? rst_n_in : second_stage;
+
+  // Without the test bypass, for logic that must not see the reset pin directly
+  assign rst_n_clocked = second_stage;
 
 endmodule

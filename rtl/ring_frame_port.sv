@@ -6,6 +6,7 @@
 module ring_frame_port (
   input  logic        ring_clk,
   input  logic        ring_reset_n,
+  input  logic        gate_reset_n,
   input  logic        scan_en,
   input  logic [7:0]  ring_din,
   input  logic        ring_frame_in,
@@ -178,11 +179,13 @@ module ring_frame_port (
   // The gate also opens while the ring reset is low. A reset that is low from
   // power-up has no falling edge in simulation, so the register takes its
   // reset value only at a clock edge.
+  // That reset comes from the synchronizer's last flop without the test bypass,
+  // so that the reset pin itself reaches no logic.
   logic read_data_clock;
 
   clock_gate u_gate_read_data (
     .clk        (ring_clk),
-    .enable     ((request && acknowledge && request_read) || !ring_reset_n),
+    .enable     ((request && acknowledge && request_read) || !gate_reset_n),
     .test_enable(scan_en),
     .gated_clk  (read_data_clock)
   );

@@ -10,6 +10,8 @@ module ring_register_block #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+
+  input  logic                  gate_reset_n,
   input  logic                  scan_en,
 
   input  logic                  request,
@@ -274,11 +276,13 @@ module ring_register_block #(
   // Gates in front of registers with a reset also open while the reset is low.
   // A reset that is low from power-up has no falling edge in simulation, so
   // these registers take their reset value only at a clock edge.
+  // That reset comes from the synchronizer's last flop without the test bypass,
+  // so that the reset pin itself reaches no logic.
   logic wdata_hi_clock;
 
   clock_gate u_gate_wdata_hi (
     .clk        (clk),
-    .enable     ((own_write && (access_address[3:0] == ADDRESS_WDATA_HI)) || !rst_n),
+    .enable     ((own_write && (access_address[3:0] == ADDRESS_WDATA_HI)) || !gate_reset_n),
     .test_enable(scan_en),
     .gated_clk  (wdata_hi_clock)
   );
@@ -296,7 +300,7 @@ module ring_register_block #(
 
   clock_gate u_gate_g_open (
     .clk        (clk),
-    .enable     ((own_write && (access_address[3:0] == ADDRESS_G_OPEN)) || !rst_n),
+    .enable     ((own_write && (access_address[3:0] == ADDRESS_G_OPEN)) || !gate_reset_n),
     .test_enable(scan_en),
     .gated_clk  (g_open_clock)
   );
@@ -314,7 +318,7 @@ module ring_register_block #(
 
   clock_gate u_gate_g_ext (
     .clk        (clk),
-    .enable     ((own_write && (access_address[3:0] == ADDRESS_G_EXT)) || !rst_n),
+    .enable     ((own_write && (access_address[3:0] == ADDRESS_G_EXT)) || !gate_reset_n),
     .test_enable(scan_en),
     .gated_clk  (g_ext_clock)
   );
@@ -332,7 +336,7 @@ module ring_register_block #(
 
   clock_gate u_gate_g_min (
     .clk        (clk),
-    .enable     ((own_write && (access_address[3:0] == ADDRESS_G_MIN)) || !rst_n),
+    .enable     ((own_write && (access_address[3:0] == ADDRESS_G_MIN)) || !gate_reset_n),
     .test_enable(scan_en),
     .gated_clk  (g_min_clock)
   );
@@ -350,7 +354,7 @@ module ring_register_block #(
 
   clock_gate u_gate_rdata_hi (
     .clk        (clk),
-    .enable     (((state == WAIT_UNIT) && unit_done && !unit_bad && memory_access && !access_write) || !rst_n),
+    .enable     (((state == WAIT_UNIT) && unit_done && !unit_bad && memory_access && !access_write) || !gate_reset_n),
     .test_enable(scan_en),
     .gated_clk  (rdata_hi_clock)
   );

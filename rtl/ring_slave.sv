@@ -15,6 +15,8 @@ module ring_slave #(
 
   input  logic                  clk,
   input  logic                  rst_n,
+
+  input  logic                  gate_reset_n,
   input  logic                  rst_n_pin,
   input  logic                  scan_mode,
   input  logic                  scan_en,
@@ -42,6 +44,7 @@ module ring_slave #(
 );
 
   logic        ring_reset_n;
+  logic        ring_gate_reset_n;
   logic        core_release;
   logic        core_ready;
   logic        request;
@@ -56,10 +59,11 @@ module ring_slave #(
 
   // Ring reset
   reset_sync u_ring_reset_sync (
-    .clk       (ring_clk),
-    .rst_n_in  (ring_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (ring_reset_n)
+    .clk           (ring_clk),
+    .rst_n_in      (ring_rst_n),
+    .scan_mode     (scan_mode),
+    .rst_n_out     (ring_reset_n),
+    .rst_n_clocked (ring_gate_reset_n)
   );
 
   // Ring side copy of the core reset
@@ -98,6 +102,7 @@ module ring_slave #(
   ring_frame_port u_frame_port (
     .ring_clk        (ring_clk),
     .ring_reset_n    (ring_reset_n),
+    .gate_reset_n    (ring_gate_reset_n),
     .scan_en         (scan_en),
     .ring_din        (ring_din),
     .ring_frame_in   (ring_frame_in),
@@ -118,6 +123,7 @@ module ring_slave #(
   ) u_register_block (
     .clk                (clk),
     .rst_n              (rst_n),
+    .gate_reset_n       (gate_reset_n),
     .scan_en            (scan_en),
     .request            (request_core),
     .request_write      (request_write),
