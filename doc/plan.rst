@@ -260,8 +260,10 @@ six bits are not worth a gate.
 A gate in front of registers with an asynchronous reset is also opened by
 that reset. A reset that is low from power-up has no falling edge in
 simulation, so without this the registers would take their reset value only
-at a clock edge, which the gate withholds. At the edge where the reset ends
-the gate is still open, so the removal check at those registers, which
+at a clock edge, which the gate withholds. The gates take the reset from the
+synchronizer's last flop, without the test bypass, so that the reset pin
+reaches nothing but flops and synchronizers. At the edge where the reset
+ends the gate is still open, so the removal check at those registers, which
 sign-off times, keeps that edge inside the reset.
 
 Full scan has 16 chains, 15 on ``clk`` and one on ``ring_clk``. The flops are

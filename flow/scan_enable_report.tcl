@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 set frontier [list [[$block findBTerm scan_en] getNet]]
 set depth 0
 set origins [dict create]
-set pins {}
+set pins 0
 set buffers 0
 while {[llength $frontier] > 0} {
     set next {}
@@ -40,7 +40,7 @@ while {[llength $frontier] > 0} {
                     }
                 }
             } else {
-                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+                incr pins
             }
         }
     }
@@ -51,7 +51,7 @@ while {[llength $frontier] > 0} {
     set frontier $next
     incr depth
 }
-puts "tree: $buffers buffers and inverters, [expr {$depth - 1}] deep, [llength $pins] scan-enable pins"
+puts "tree: $buffers buffers and inverters, [expr {$depth - 1}] deep, $pins scan-enable pins"
 dict for {origin count} $origins {
     puts "inserted as $origin: $count"
 }
@@ -68,7 +68,11 @@ if {[info exists ::env(SCAN_ENABLE_SPEF)] && $::env(SCAN_ENABLE_SPEF) ne ""} {
 # Shift-mode slack at the scan-enable pins
 set ::clock_tree_built 1
 read_sdc $::env(SDC_SHIFT)
-set endpoints [get_pins $pins]
+# Scan flops and clock gates both take the scan enable on SCE
+set endpoints [get_pins -hierarchical */SCE]
+if {[llength $endpoints] != $pins} {
+    error "[llength $endpoints] SCE pins, where the tree reaches $pins"
+}
 set setup [get_property [lindex [find_timing_paths -from [get_ports scan_en] -to $endpoints -path_delay max] 0] slack]
 set hold [get_property [lindex [find_timing_paths -from [get_ports scan_en] -to $endpoints -path_delay min] 0] slack]
 puts [format "$corner shift slack at the scan-enable pins: setup %.3f ns, hold %.3f ns" $setup $hold]
