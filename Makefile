@@ -257,7 +257,8 @@ signoff:
 	$(MAKE) gds power-sources
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
-	for check in check-floorplan check-route check-slices check-clock scan-check reset-check equivalence; do \
+	for check in check-floorplan check-route check-slices check-clock scan-check reset-check equivalence \
+	    equivalence-release; do \
 	    $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
