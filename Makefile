@@ -229,7 +229,8 @@ check-floorplan:
 	openroad -no_init -no_splash -threads $(THREADS) -exit tests/check_floorplan.tcl
 
 # Checks that CI runs, in this order: the function on the RTL, then the flow at full size through detailed routing and
-# the checks on its results
+# the checks on its results. equivalence-release needs release 1.0's commit in the checkout's history, which a shallow
+# clone lacks, so only make signoff runs it.
 ci: model-test fpu-check reference-check bench final check-route check-floorplan check-slices early equivalence \
     scan-check reset-check
 
