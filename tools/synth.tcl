@@ -20,6 +20,10 @@ set_keep_registers
 
 read_rtl -top homer_ame -parameter LANES=$::env(LANES) $::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
+# Synthesis aims 0.3 ns past the core clock's setup uncertainty. Its layout estimate misses some of the wire and
+# fanout buffering of the lane's deepest multiplier stages, and one synthesis of the clock-gated RTL met the estimate
+# by 0.23 ns yet left -0.6 ns after routing.
+set_clock_uncertainty -setup 0.5 [get_clocks clk]
 
 # Instantiated clock gates stay, also one whose enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
