@@ -116,7 +116,8 @@ doc/layout_routed.png: $(RESULTS)/final.def flow/picture.tcl
 # Hand-off views: GDS, abstract LEF, netlist, constraints, pin order, slice script, and SPEF and a timing model at
 # each corner. The kit's extraction rules for OpenROAD are nominal alone, so the extractor scales the slow and fast
 # corner by the factors below (resistance, coupling and ground capacitance), the median ratios of the kit's maximum
-# and minimum rules to its nominal ones.
+# and minimum rules to its nominal ones. Each mode's constraints are written by the timer on these views, so that
+# they stand alone.
 HANDOFF_DIR = build/handoff
 HANDOFF_SDC = $(HANDOFF_DIR)/$(DESIGN)_model.sdc
 HANDOFF_RC_SLOW = 1.17 1.11 1.15
@@ -128,35 +129,42 @@ handoff: $(RESULTS)/final.gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $(RESULTS)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(RESULTS)/final.v $(HANDOFF_DIR)/$(DESIGN).v
-	cp $(SDC_FUNC) $(HANDOFF_DIR)/$(DESIGN)_func.sdc
-	cp $(SDC_SHIFT) $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
 	cp flow/slices.tcl $(HANDOFF_DIR)/$(DESIGN)_slices.tcl
 	PIN_ORDER_FILE=$(HANDOFF_DIR)/$(DESIGN)_pins.csv $(HANDOFF_RUN) flow/pin_order.tcl > $(HANDOFF_DIR)/pin_order.log 2>&1
-	grep -v '^set_driving_cell\|^set_load' $(SDC_FUNC) > $(HANDOFF_SDC)
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RC_SLOW='$(HANDOFF_RC_SLOW)' HANDOFF_RC_FAST='$(HANDOFF_RC_FAST)' \
 	    $(HANDOFF_RUN) flow/extract.tcl > $(HANDOFF_DIR)/extract.log 2>&1
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=func HANDOFF_MODE_SDC=$(SDC_FUNC) HANDOFF_MODEL_SDC=$(HANDOFF_SDC) \
+	    $(HANDOFF_RUN) flow/handoff_constraints.tcl > $(HANDOFF_DIR)/constraints_func.log 2>&1
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=shift HANDOFF_MODE_SDC=$(SDC_SHIFT) \
+	    $(HANDOFF_RUN) flow/handoff_constraints.tcl > $(HANDOFF_DIR)/constraints_shift.log 2>&1
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_CORNER=slow HANDOFF_CELL_LIB=$(CELL_SLOW_LIB) \
 	    HANDOFF_SRAM_LIB=$(SRAM_SLOW_LIB) $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_slow.log 2>&1
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_CORNER=fast HANDOFF_CELL_LIB=$(CELL_FAST_LIB) \
 	    HANDOFF_SRAM_LIB=$(SRAM_FAST_LIB) $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_fast.log 2>&1
+	grep -h '^mean arrival\|^constraints\|^model' $(HANDOFF_DIR)/constraints_*.log $(HANDOFF_DIR)/handoff_*.log
 	ls $(HANDOFF_DIR)
 
-# Hand-off checks on the views in HANDOFF_DIR, each with its whole log in HANDOFF_CHECKS. ABSTRACT_FAULT and
-# TIMING_FAULT spoil a copy of a view, which must fail.
+# Hand-off checks on the views in HANDOFF_DIR, each with its whole log in HANDOFF_CHECKS. ABSTRACT_FAULT,
+# TIMING_FAULT and CONSTRAINTS_FAULT spoil a copy of a view, which must fail.
 HANDOFF_CHECKS = $(HANDOFF_DIR)/checks
 ABSTRACT_FAULT ?=
 TIMING_FAULT ?=
-# Both views are timed at an ideal input edge, where the model's scalar setup and hold arcs were taken, so those
-# agree to the Liberty's rounding. Clock-to-output is interpolated at the 10 fF port load between table points of 1
-# and 23.4 fF, and the tables' curvature bounds that error by 2.2 ps (slow) and 1.1 ps (fast).
-TIMING_TOLERANCE = 0.003
+# Flat timing takes the constraints' derates, and the model, whose arcs already hold them, is timed without. Both
+# are timed at an ideal input edge, where the model's scalar setup and hold arcs were taken, so those agree to the
+# Liberty's rounding (10 fs, twice). Clock-to-output is compared on the side that the chip times with each model, max
+# at slow and min at fast, and is interpolated at the 10 fF port load between table points of 1 and 23.4 fF. The
+# tables' curvature bounds that error by 2.2 ps (slow) and 1.1 ps (fast) without derates, so by 2.3 ps with the late
+# derate at slow and 1.0 ps with the early one at fast. The tolerance of each corner rounds that up to the next
+# picosecond.
+TIMING_TOLERANCE_slow = 0.003
+TIMING_TOLERANCE_fast = 0.002
 # The asynchronous resets are bounded by set_max_delay -ignore_clock_latency, which a model arc can't express: their
 # arcs count from the clock port and hold the tree's latency, so they are listed and not compared.
 TIMING_UNCOMPARED = rst_n ring_rst_n
 HANDOFF_CHECK_SETTINGS = DESIGN=$(DESIGN) HANDOFF_DIR=$(HANDOFF_DIR) SCRATCH_DIR=$(HANDOFF_CHECKS) \
-    TIMING_TOLERANCE=$(TIMING_TOLERANCE) TIMING_UNCOMPARED='$(TIMING_UNCOMPARED)' TIMING_FAULT='$(TIMING_FAULT)'
+    TIMING_UNCOMPARED='$(TIMING_UNCOMPARED)' TIMING_FAULT='$(TIMING_FAULT)'
 
-.PHONY: check-handoff-abstract check-handoff-timing
+.PHONY: check-handoff-abstract check-handoff-timing check-handoff-constraints
 
 # Abstract against the pin order and the layer plan
 check-handoff-abstract:
@@ -166,12 +174,13 @@ check-handoff-abstract:
 	    openroad -no_init -no_splash -threads 1 -exit tests/check_abstract.tcl > $(HANDOFF_CHECKS)/abstract.log 2>&1; \
 	    status=$$?; grep -v '^\[INFO ' $(HANDOFF_CHECKS)/abstract.log; exit $$status
 
-# Each corner's model in a wrapper, then flat timing of the netlist with that corner's SPEF, both with the functional
-# constraints
+# Each corner's model in a wrapper, then derated flat timing of the netlist with that corner's SPEF, both with the
+# functional constraints
 define handoff_timing
 	$(HANDOFF_CHECK_SETTINGS) TIMING_CORNER=$(1) TIMING_VIEW=model sta -no_init -no_splash -exit \
 	    tests/check_handoff_timing.tcl > $(HANDOFF_CHECKS)/timing_model_$(1).log 2>&1 && \
 	$(HANDOFF_CHECK_SETTINGS) TIMING_CORNER=$(1) TIMING_VIEW=flat TIMING_CELL_LIB=$(2) TIMING_SRAM_LIB=$(3) \
+	    TIMING_TOLERANCE=$(TIMING_TOLERANCE_$(1)) \
 	    sta -no_init -no_splash -exit tests/check_handoff_timing.tcl > $(HANDOFF_CHECKS)/timing_flat_$(1).log 2>&1 \
 	    || status=1; grep -h '^fault\|^model\|^slow\|^fast\|^PASS\|^FAIL\|^Error' \
 	    $(HANDOFF_CHECKS)/timing_model_$(1).log $(HANDOFF_CHECKS)/timing_flat_$(1).log
@@ -183,6 +192,83 @@ check-handoff-timing:
 	@status=0; \
 	    $(call handoff_timing,slow,$(CELL_SLOW_LIB),$(SRAM_SLOW_LIB)); \
 	    $(call handoff_timing,fast,$(CELL_FAST_LIB),$(SRAM_FAST_LIB)); \
+	    exit $$status
+
+# Hand-off constraints of each mode against sign-off's worst slacks. Each session holds the hand-off netlist, one
+# SPEF, one mode's hand-off constraints and the kit's Liberty files, and runs under strace, so that a read below
+# /opt/signoff fails it even where the constraints hide the path. CONSTRAINTS_FAULT = source, latency or hidden
+# spoils a copy of the constraints, which must fail.
+CONSTRAINTS_FAULT ?=
+# Sign-off r4's worst slacks on the release layout, setup at the slow corner and hold at the fast one
+CONSTRAINTS_SIGNOFF_func_slow = 0.205
+CONSTRAINTS_SIGNOFF_shift_slow = 0.198
+CONSTRAINTS_SIGNOFF_func_fast = 0.083
+CONSTRAINTS_SIGNOFF_shift_fast = 0.077
+# Sign-off's corner sets are the nominal extraction with its capacitance scaled by 1.12 (slow) and 0.88 (fast) and
+# resistance left nominal (hand-off h1), so its figures are compared on that set, made from the hand-off's nominal
+# SPEF by the capacitance unit of its header. On the hand-off's own corners, which also scale resistance, the worst
+# slacks are printed and not compared: their 17% more resistance takes 0.17 ns of setup slack from the scan_en
+# tree at slow.
+CONSTRAINTS_SIGNOFF_C_slow = 1.12
+CONSTRAINTS_SIGNOFF_C_fast = 0.88
+# The tolerance is 5 ps. The hand-off file names one reference pin per clock for every corner, where sign-off names
+# the register nearest the mean clock arrival at its own corner. On the release layout the clk pin lies within 3.5 ps
+# of the mean in every extraction tried (the hand-off's slow, fast and nominal sets and sign-off's two), and the
+# ring_clk pin within 0.6 ps, so a port budget moves by up to 3.5 ps. Sign-off's figures are rounded to 1 ps and the
+# written constraints to 0.1 ps, which adds 0.55 ps.
+CONSTRAINTS_TOLERANCE = 0.005
+CONSTRAINTS_SETTINGS = DESIGN=$(DESIGN) HANDOFF_DIR=$(HANDOFF_DIR) SCRATCH_DIR=$(HANDOFF_CHECKS) \
+    CONSTRAINTS_FAULT='$(CONSTRAINTS_FAULT)' CONSTRAINTS_TOLERANCE=$(CONSTRAINTS_TOLERANCE)
+
+# One session in the background, by mode, corner and parasitics (signoff or handoff)
+CONSTRAINTS_SPEF_signoff = $(HANDOFF_CHECKS)/$(DESIGN)_signoff_$(1).spef
+CONSTRAINTS_SPEF_handoff = $(HANDOFF_DIR)/$(DESIGN)_$(1).spef
+CONSTRAINTS_LIBS_slow = CONSTRAINTS_CELL_LIB=$(CELL_SLOW_LIB) CONSTRAINTS_SRAM_LIB=$(SRAM_SLOW_LIB)
+CONSTRAINTS_LIBS_fast = CONSTRAINTS_CELL_LIB=$(CELL_FAST_LIB) CONSTRAINTS_SRAM_LIB=$(SRAM_FAST_LIB)
+define handoff_constraints
+	{ $(CONSTRAINTS_SETTINGS) CONSTRAINTS_MODE=$(1) CONSTRAINTS_CORNER=$(2) CONSTRAINTS_PARASITICS=$(3) \
+	    CONSTRAINTS_SPEF=$(call CONSTRAINTS_SPEF_$(3),$(2)) $(CONSTRAINTS_LIBS_$(2)) \
+	    CONSTRAINTS_SIGNOFF=$(CONSTRAINTS_SIGNOFF_$(1)_$(2)) \
+	    strace -f -qq -e trace=open,openat,execve -o $(HANDOFF_CHECKS)/constraints_$(1)_$(2)_$(3).trace \
+	    sta -no_init -no_splash -exit tests/check_handoff_constraints.tcl \
+	    > $(HANDOFF_CHECKS)/constraints_$(1)_$(2)_$(3).log 2>&1; \
+	    echo $$? > $(HANDOFF_CHECKS)/constraints_$(1)_$(2)_$(3).status; } &
+endef
+
+# Each session's lines, the files that it opened apart from the system's, and its verdict, where a file opened
+# below /opt/signoff fails it
+define handoff_constraints_report
+	for log in $(HANDOFF_CHECKS)/constraints_*.log; do \
+	    session=$${log%.log}; \
+	    grep -h '^fault\|^handoff constraints\|^Error' $$log; \
+	    opened=$$(grep -v ' = -1 ' $$session.trace | sed -n 's/^[0-9]* *[a-z0-9]*([^"]*"\([^"]*\)".*/\1/p' | sort -u); \
+	    echo "$$(basename $$session) read:" $$(echo "$$opened" | grep -v '^/\(usr\|lib\|lib64\|etc\|proc\|sys\|dev\)/'); \
+	    if echo "$$opened" | grep -q '^/opt/signoff'; then \
+	        echo "FAIL handoff constraints $$(basename $$session | sed 's/^constraints_//'): the session opened" \
+	            $$(echo "$$opened" | grep '^/opt/signoff'); \
+	        status=1; \
+	    else \
+	        grep -h '^PASS\|^FAIL' $$log; \
+	    fi; \
+	    [ "$$(cat $$session.status)" = 0 ] || status=1; \
+	done
+endef
+
+check-handoff-constraints:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@rm -f $(HANDOFF_CHECKS)/constraints_*
+	@status=0; \
+	    $(foreach corner,slow fast, \
+	        sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(CONSTRAINTS_SIGNOFF_C_$(corner)) PF/' $(HANDOFF_DIR)/$(DESIGN)_nominal.spef \
+	            > $(call CONSTRAINTS_SPEF_signoff,$(corner)) \
+	        && grep -q '^\*C_UNIT $(CONSTRAINTS_SIGNOFF_C_$(corner)) PF$$' $(call CONSTRAINTS_SPEF_signoff,$(corner)) \
+	        || { echo "FAIL handoff constraints: no $(corner) set from the nominal SPEF"; status=1; };) \
+	    $(foreach mode,func shift,$(foreach corner,slow fast,$(call handoff_constraints,$(mode),$(corner),signoff))) \
+	    wait; \
+	    $(foreach mode,func shift,$(foreach corner,slow fast,$(call handoff_constraints,$(mode),$(corner),handoff))) \
+	    wait; \
+	    $(handoff_constraints_report); \
+	    rm -f $(HANDOFF_CHECKS)/$(DESIGN)_signoff_*.spef; \
 	    exit $$status
 
 # Register and clock-tree power by unit, from the power report of a sign-off run on this layout
