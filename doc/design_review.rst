@@ -240,3 +240,77 @@ and the run that shows it.
      - Synthesis log, the equivalence proof of the routed netlist, and the
        bench with coverage and mutants in sign-off r4 (98.6% of lines,
        97.2% of branches, mutants 28 of 30 and 19 of 20).
+
+Release 1.1 review
+------------------
+
+Release 1.0 was reviewed as a hand-off, and its power and scan-enable tree
+were measured (measurement m1). The architecture changes of release 1.1 are
+the control units' clock gates and the designed scan-enable tree, and the
+plan's sections on clock gating and on scan enable distribution give them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Finding
+     - Fix
+     - Covered by
+   * - P1
+     - medium
+     - The control units' 9,530 registers were clocked in every cycle and
+       took 58.2 mW of the block's 94.14 mW, with 24.0 mW more in their share
+       of the clock tree, though almost none of them changes in a cycle.
+     - 275 clock gates, one per register group, each opened by the group's
+       own load condition, so every register holds what it held at release
+       1.0. Gates in front of reset registers also open during reset, on the
+       synchronizer's own output.
+     - Measurement m1 (before). Bench run b3 on the gated RTL. The release
+       equivalence proof (``make equivalence-release``) of the 1.1 netlist
+       against release 1.0's RTL. Sign-off r5 (power, crossings).
+   * - P2
+     - medium
+     - The ``scan_en`` tree was a chain 72 deep with 3,682 buffers, using
+       19.9 of its 20 ns in shift, with +0.077 ns of hold at its ends. The
+       placer's repair had buffered the net while it was held at 0, with no
+       timing at all.
+     - The net is kept from the placer's repair, and a script builds a
+       five-level tree of 8 loads per buffer from the placed pins. Repair
+       gets a 3.5 ns budget for it.
+     - Measurement m1 (cause). ``make report-scan-enable`` and sign-off r5
+       (shift slack at the scan-enable pins).
+   * - P3
+     - medium
+     - The first gated RTL opened its gates during reset from the internal
+       reset, which the test mode bypasses to the reset pin, so the reset
+       pin reached 4,104 clock-gate enables. Sign-off's crossing check
+       failed the reset scheme.
+     - The gates take the reset from the synchronizer's last flop, without
+       the bypass.
+     - Sign-off's crossing check on the 1.1 layout, and sign-off r5.
+   * - H1
+     - high
+     - The hand-off timing models had no on-chip variation, so derated flat
+       timing was tighter by up to 0.177 ns in setup, 0.118 ns in hold and
+       0.208 ns in clock-to-output on the release layout.
+     - Each corner's model carries the block's derates: setup and hold arcs
+       at both corners, clock-to-output late at slow (the chip's setup) and
+       early at fast (the chip's hold). ``make check-handoff-timing``
+       compares each with derated flat timing.
+     - Hand-off h2b, the check on the release layout's views before and
+       after, and its two planted faults. Hand-off h3 on the 1.1 layout.
+   * - H2
+     - high
+     - The hand-off constraints sourced the sign-off command's procedures
+       for the mean clock arrival, so the chip team's timer could not read
+       them.
+     - The timer writes each mode's constraints on the routed views, with
+       the mean arrival resolved to a reference pin. ``make
+       check-handoff-constraints`` loads them in sessions that hold only the
+       hand-off views and the kit and compares the worst slacks with
+       sign-off's.
+     - Hand-off h2b, the check on the release layout's views (4 of 4
+       within 5 ps of sign-off r4) and its three planted faults. Hand-off h3
+       on the 1.1 layout.
