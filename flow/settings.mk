@@ -113,9 +113,9 @@ CTS_MAX_SKEW = 0.15
 SETUP_MARGIN = 0.25
 HOLD_MARGIN = 0.14
 # The scan enable tree's budget in repair. Shift mode leaves the tree 20 ns (the 40 ns period less the scan ports' 50%
-# input budget), and the tree is designed for 5 ns of it. Repair sees less, since it trades any slack left for
-# smaller cells. The clock gates' test enables see their clock about 0.9 ns before the registers do and need 0.5 ns
-# of setup, so a budget of 5 ns left them 14.3 ns of shift slack, and 3.5 ns leaves them 15.6 ns.
+# input budget), and the tree is designed for 5 ns of it. Repair sees less, since it trades any slack that it sees
+# for smaller cells and rebuilds the tree as it does: with 5 ns the clock gates' test enables were left 14.9 ns of
+# shift slack, with 3.5 ns 16.1 ns (closure record c1).
 SCAN_ENABLE_BUDGET = 3.5
 CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN \
     SCAN_ENABLE_BUDGET SIGNAL_LAYERS LAYER_ADJUSTMENTS DONT_USE
