@@ -279,10 +279,9 @@ Scan enable distribution
 ports' input budget, half of the 40 ns period, so the tree and the pins'
 setup time have 20 ns. We design the tree for an insertion delay of at most
 5 ns at the slow corner, which keeps at least 15 ns of that budget in hand.
-Repair, which trades any slack it sees for smaller cells, gets 3.5 ns
-(``SCAN_ENABLE_BUDGET``). It needs less than the target because the clock
-gates' test enables see their clock about 0.9 ns before the registers do and
-need 0.5 ns of setup. At the fast corner the tester's minimum delay is 0
+Repair, which trades any slack it sees for smaller cells and rebuilds the
+tree as it does, gets 3.5 ns (``SCAN_ENABLE_BUDGET``), so that what it
+leaves still meets the target. At the fast corner the tester's minimum delay is 0
 at the mean clock arrival, and ``clk`` reaches its registers about 0.74 ns
 after its pin (sign-off r4). Every pin's scan enable must arrive after its
 clock, so the tree's own insertion at the fast corner has to exceed the
@@ -295,13 +294,16 @@ builds it right after global placement. It takes the pins on the port's net,
 halves them along the wider side of their bounding box until each group
 holds 8, puts a buffer at each group's centre, and does the same with those
 buffers, level by level, up to one root at the middle of the core. Leaves are
-``sg13g2_buf_2``, then ``buf_4``, ``buf_8`` and ``buf_16``. Every pin is then
-five buffers from the root, and the insertion delay differs only by wire.
-Repair afterwards adds repeaters on the long upper wires and on the 2 mm from
-the west pin to the root. The placer's own repair, which runs while
-``scan_en`` is held at 0 and has no timing for it, must not touch the net, so
-it is kept whole until the tree is built (measurement m1 found a chain 118
-deep from that repair).
+``sg13g2_buf_2``, then ``buf_4``, ``buf_8`` and ``buf_16``. Every register pin
+is then five buffers from the root, and its insertion delay differs only by
+wire. A clock gate's clock pin sits high in the clock tree, about 1.1 ns
+before the registers' at the slow corner, so the gates' test enables join one
+level up, beside the leaf buffers. A ``buf_16`` beside the west pin drives the
+root, so the tester's driver sees a short wire and not the 2 mm to the middle.
+Repair afterwards adds repeaters on the long upper wires. The placer's own
+repair, which runs while ``scan_en`` is held at 0 and has no timing for it,
+must not touch the net, so it is kept whole until the tree is built
+(measurement m1 found a chain 118 deep from that repair).
 
 At 8 loads a buffer the tree needs at least 2,377 + 298 + 38 + 5 + 1 = 2,719
 buffers. Half of release 1.0's 3,682 would need more than 10 loads on each
