@@ -358,7 +358,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views from the routed layout into
-``build/handoff``. Hand-off h2 built them from the release layout.
+``build/handoff``. Hand-off h2 built them from the release layout, and
+hand-off h2b built them again from that layout with the scripts of release
+1.1, which derate the models and write standalone constraints.
 
 .. list-table::
    :header-rows: 1
@@ -368,8 +370,9 @@ Hand-off views
    * - layout, abstract (supplies on TopMetal1, obstructions on Metal1 to
        TopMetal1) and routed netlist
      - ``homer_ame.gds``, ``homer_ame.lef``, ``homer_ame.v``
-   * - constraints of both modes, and the functional ones without port
-       drivers and loads that the timing models were written with
+   * - constraints of both modes, written by the timer so that they stand
+       alone, and the functional ones without port drivers and loads that the
+       timing models were written with
      - ``homer_ame_func.sdc``, ``homer_ame_shift.sdc``, ``homer_ame_model.sdc``
    * - parasitics at three corners and functional timing models at two
      - ``homer_ame_{nominal,slow,fast}.spef``, ``homer_ame_{slow,fast}.lib``
@@ -391,27 +394,35 @@ pessimistic, by 17% in resistance and about 2% in capacitance.
      - What it holds
      - Result, hand-off h2
    * - ``make check-handoff-timing``
-     - every port's setup, hold and clock-to-output slack of each model
-       within 3 ps of flat timing of the netlist with that corner's SPEF
-     - pass at slow and fast, worst 0.5 ps
+     - every port's setup and hold slack of each model within 3 ps (slow)
+       or 2 ps (fast) of derated flat timing of the netlist with that
+       corner's SPEF, and the clock-to-output slack on the side that the
+       chip times with that model
+     - pass at slow and fast (hand-off h2b, release layout)
    * - ``make check-handoff-abstract``
      - every pin of the abstract on the edge, place and layer of the pin
        order, supplies on TopMetal1 alone, nothing on TopVia2 or TopMetal2
      - pass, 265 pins
+   * - ``make check-handoff-constraints``
+     - each mode's constraints load in a session that holds only the hand-off
+       views and the kit's Liberty files, and give sign-off's worst setup
+       and hold slacks within 5 ps
+     - pass, 4 of 4 (hand-off h2b, against sign-off r4)
 
-The models carry no on-chip variation, and their setup and hold arcs are
-taken at an ideal input edge. With the block's 5% derates, flat timing is
-tighter than the model by up to 0.186 ns in setup, 0.132 ns in hold and
-0.168 ns in clock-to-output at the slow corner (hand-off h1, on the r2
-layout; not measured again on the release layout). A 5% derate on
-the model's delay arcs covers the last at chip level, not the first two, so
-the chip times the block's ports flat or keeps that much margin. There is no
-timing model of the shift mode. Each corner's model is written in a session
-that loads only that corner, so the fast model holds the fast delays. ``rst_n`` and ``ring_rst_n`` are not
-compared, since their bound counts without clock latency. The mode
-constraints read the sign-off command's SDC procedures for the mean clock
-arrival (``at_mean_arrival``), so chip-level timing with them needs those
-procedures too.
+The models carry the block's 5% derates. Setup and hold arcs hold the
+derated margin of each input's worst path at both corners. The slow model's
+clock-to-output tables carry the late derate and the fast model's the early
+one, because a model has one table per arc: the chip takes its setup checks
+from the slow model and its hold checks from the fast one, and must not
+derate the model again. The other side of each table is kinder than derated
+flat timing (up to 0.397 ns at slow and 0.151 ns at fast on the release
+layout), and so are loads under about 7 fF at slow, by up to 25 ps at 1 fF.
+There is no timing model of the shift mode. Each corner's model is written
+in a session that loads only that corner, so the fast model holds the fast
+delays. ``rst_n`` and ``ring_rst_n`` are not compared, since their bound
+counts without clock latency. The mode constraints name one reference pin
+per clock for the mean clock arrival of the port budgets, chosen over the
+hand-off's and sign-off's extractions, so they read in any SDC timer.
 
 Estimates
 ---------
@@ -432,5 +443,4 @@ These figures rest on models rather than on the layout alone.
   nominal extraction for both corners, and the hand-off's corner parasitics
   are that extraction scaled (hand-off h1 and h2).
 
-Not measured by any recorded run are the supply current by rail and the gap
-between the timing models and derated flat timing on the release layout.
+Not measured by any recorded run is the supply current by rail.

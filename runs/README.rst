@@ -132,3 +132,47 @@ routing. Cell area leaves out SRAMs and fill.
      - 0
      - 2.26
      - release run of 1.0, ``SIGNOFF PASS``
+   * - m1
+     - 5ac3122
+     - 1
+     - GDS, sign-off power only
+     -
+     -
+     -
+     -
+     -
+     - 2.26
+     - release 1.0 measured: power by unit and the scan-enable tree's cause
+   * - b3
+     - 42867de
+     - 1
+     - RTL, bench with coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants 27 of 30 and 15 of 20 on the clock-gated RTL
+   * - h2b
+     - 5ac3122 with the 1.1 hand-off scripts
+     - 1
+     - hand-off views and their checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - derated models and standalone constraints on the release layout
+   * - c1
+     - 25a7ce7
+     - 1
+     - GDS, sign-off layout and timing checks
+     - +0.188
+     - 0
+     - +0.076
+     -
+     - 0 (router)
+     - 2.23
+     - the clock-gated layout, 32.0 mW, scan-enable tree of 5 levels
