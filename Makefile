@@ -199,11 +199,14 @@ check-handoff-timing:
 # /opt/signoff fails it even where the constraints hide the path. CONSTRAINTS_FAULT = source, latency or hidden
 # spoils a copy of the constraints, which must fail.
 CONSTRAINTS_FAULT ?=
-# Sign-off r4's worst slacks on the release layout, setup at the slow corner and hold at the fast one
-CONSTRAINTS_SIGNOFF_func_slow = 0.205
-CONSTRAINTS_SIGNOFF_shift_slow = 0.198
-CONSTRAINTS_SIGNOFF_func_fast = 0.083
-CONSTRAINTS_SIGNOFF_shift_fast = 0.077
+# Sign-off's worst slacks on this layout at the slow corner over its setup, recovery and output setup items, and at
+# the fast corner over hold, removal and output hold, since the timer's worst slack takes every check of a side
+# (closure c1, the layout of commit 25a7ce7; shift's worst is rst_n's recovery at a reset pin, where its setup item
+# reads +4.692 ns). Sign-off r4 gave +0.205, +0.198, +0.083 and +0.077 ns on the release 1.0 layout.
+CONSTRAINTS_SIGNOFF_func_slow = 0.188
+CONSTRAINTS_SIGNOFF_shift_slow = 0.268
+CONSTRAINTS_SIGNOFF_func_fast = 0.076
+CONSTRAINTS_SIGNOFF_shift_fast = 0.076
 # Sign-off's corner sets are the nominal extraction with its capacitance scaled by 1.12 (slow) and 0.88 (fast) and
 # resistance left nominal (hand-off h1), so its figures are compared on that set, made from the hand-off's nominal
 # SPEF by the capacitance unit of its header. On the hand-off's own corners, which also scale resistance, the worst
