@@ -300,7 +300,8 @@ plan's sections on clock gating and on scan enable distribution give them.
        early at fast (the chip's hold). ``make check-handoff-timing``
        compares each with derated flat timing.
      - Hand-off h2b, the check on the release layout's views before and
-       after, and its two planted faults. Hand-off h3 on the 1.1 layout.
+       after, and its two planted faults. Hand-off h3, the check passing on
+       the 1.1 layout's views.
    * - H2
      - high
      - The hand-off constraints sourced the sign-off command's procedures
@@ -312,5 +313,5 @@ plan's sections on clock gating and on scan enable distribution give them.
        hand-off views and the kit and compares the worst slacks with
        sign-off's.
      - Hand-off h2b, the check on the release layout's views (4 of 4
-       within 5 ps of sign-off r4) and its three planted faults. Hand-off h3
-       on the 1.1 layout.
+       within 5 ps of sign-off r4) and its three planted faults. Hand-off h3,
+       4 of 4 within 5 ps of sign-off's slacks on the 1.1 layout.

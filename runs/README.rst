@@ -176,3 +176,14 @@ routing. Cell area leaves out SRAMs and fill.
      - 0 (router)
      - 2.23
      - the clock-gated layout, 32.0 mW, scan-enable tree of 5 levels
+   * - h3
+     - 25a7ce7
+     - 1
+     - hand-off views and their checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - views of the 1.1 layout, every hand-off check passing
