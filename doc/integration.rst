@@ -14,6 +14,18 @@ dbf6586 and judged by the whole sign-off run r4. The hand-off views of
 hand-off h2 are built from the same layout. The README gives the sign-off
 verdict of release 1.0 and every item that stays open.
 
+Release 1.1 is not yet signed off, and it changes what the chip sees in
+three ways (closure c1 and hand-off h3). The block draws 32.0 mW at the
+typical corner on the workload where release 1.0 drew 94.1 mW, since 275
+clock gates stop the control units' held registers. The gates sit high in
+the clock tree, so the mean clock arrival of ``clk`` rises to 1.975, 1.287
+and 0.887 ns at the slow, typical and fast corners. ``scan_en`` reaches its
+19,011 pins through a tree of five levels with 2.9 ns of insertion delay at
+the slow corner and at least 0.75 ns at the fast corner (estimates on the
+clock-tree database), so the tester's budget of half the shift period leaves
+about 16 ns of setup. The pins,
+outline, grid and SRAMs do not change.
+
 Outline and neighbours
 ----------------------
 

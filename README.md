@@ -138,6 +138,8 @@ to sign-off r5.
 | Standard cells, fill aside | at most 1.0's | 135,080, 2,255,112 um2 | 125,933, 2,231,649 um2 |
 | Setup, slow corner, func and shift | positive | +0.205, +0.198 ns | +0.188, +4.69 ns |
 | Hold, fast corner, func and shift | positive | +0.083, +0.077 ns | +0.076, +0.076 ns |
+| Static IR drop, VDD and VSS | 3% per rail | 0.07%, 0.045% | 0.063%, 0.057% |
+| Mean clock arrival of `clk`, slow, typical, fast | | 1.712, 1.094, 0.741 ns | 1.975, 1.287, 0.887 ns |
 
 Figures marked as estimates come from `make report-scan-enable` on the
 clock-tree database. The other 1.1 figures are sign-off's, from its
