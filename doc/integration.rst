@@ -23,8 +23,7 @@ and 0.887 ns at the slow, typical and fast corners. ``scan_en`` reaches its
 19,011 pins through a tree of five levels with 2.9 ns of insertion delay at
 the slow corner and at least 0.75 ns at the fast corner (estimates on the
 clock-tree database), so the tester's budget of half the shift period leaves
-about 16 ns of setup. The pins,
-outline, grid and SRAMs do not change.
+about 16 ns of setup. The pins, outline, grid and SRAMs do not change.
 
 Outline and neighbours
 ----------------------

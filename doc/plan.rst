@@ -308,6 +308,8 @@ must not touch the net, so it is kept whole until the tree is built
 At 8 loads a buffer the tree needs at least 2,377 + 298 + 38 + 5 + 1 = 2,719
 buffers. Half of release 1.0's 3,682 would need more than 10 loads on each
 leaf buffer, so that count can't be reached within the kit's fanout limit.
+The script places 2,720, and repair adds about 900 on the long upper wires
+and to speed the tree up to its budget (3,605 in closure c1).
 
 Port budgets
 ------------
