@@ -187,3 +187,14 @@ routing. Cell area leaves out SRAMs and fill.
      -
      -
      - views of the 1.1 layout, every hand-off check passing
+   * - q1
+     - 25a7ce7
+     - 1
+     - equivalence of release 1.0's RTL with the 1.1 netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     - equivalent in functional mode, through the synthesized netlist
