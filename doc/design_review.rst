@@ -267,9 +267,9 @@ plan's sections on clock gating and on scan enable distribution give them.
        own load condition, so every register holds what it held at release
        1.0. Gates in front of reset registers also open during reset, on the
        synchronizer's own output.
-     - Measurement m1 (before). Bench run b3 on the gated RTL. The release
-       equivalence proof (``make equivalence-release``) of the 1.1 netlist
-       against release 1.0's RTL. Sign-off r5 (power, crossings).
+     - Measurement m1 (before). Bench run b3 on the gated RTL. Equivalence
+       q1 (``make equivalence-release``), the 1.1 netlist against release
+       1.0's RTL. Closure c1 (power 32.0 mW, crossings) and sign-off r5.
    * - P2
      - medium
      - The ``scan_en`` tree was a chain 72 deep with 3,682 buffers, using

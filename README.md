@@ -72,7 +72,7 @@ release run plants a fault for each and sees it fail (faults record f1).
 | Floorplan | `check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
 | Routed flow | `check-route` | router violations and slack of the flow, held to `signoff/pending` |
 | Equivalence | `equivalence` | the routed netlist proved equal to the RTL |
-| Release equivalence | `equivalence-release` | the placed netlist proved equal to release 1.0's RTL, in functional mode, so that with `equivalence` the RTL is equal to 1.0's |
+| Release equivalence | `equivalence-release` | the synthesized netlist proved equal to release 1.0's RTL in functional mode, so that with `equivalence` and sign-off's `equiv` the RTL is equal to 1.0's (record q1) |
 | Hand-off views | `check-handoff-timing`, `check-handoff-abstract`, `check-handoff-constraints` | each timing model against derated flat timing, the abstract against the pin order, and each mode's standalone constraints against sign-off's slacks |
 
 `make report-power` (power by unit from a sign-off run's report) and `make
@@ -111,7 +111,7 @@ Release 1.1 changes three things, each with a row in `doc/design_review.rst`:
 - The control units' held register groups sit behind 275 clock gates, each
   opened by its group's own load condition (plan, clock gating and scan).
   `make equivalence-release` proves the 1.1 netlist equal to release 1.0's
-  RTL in functional mode.
+  RTL in functional mode (record q1).
 - The scan-enable tree is built from the placed pins, 8 loads to a buffer,
   with the clock gates' test enables one level up and a trunk buffer at the
   west pin (plan, scan enable distribution). The cause of 1.0's chain is in
