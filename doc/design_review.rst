@@ -279,8 +279,9 @@ plan's sections on clock gating and on scan enable distribution give them.
      - The net is kept from the placer's repair, and a script builds a
        five-level tree of 8 loads per buffer from the placed pins. Repair
        gets a 3.5 ns budget for it.
-     - Measurement m1 (cause). ``make report-scan-enable`` and sign-off r5
-       (shift slack at the scan-enable pins).
+     - Measurement m1 (cause). Closure c1 (``make report-scan-enable``:
+       2.85 ns insertion, +16.1 ns shift setup, +0.77 ns hold) and sign-off
+       r5.
    * - P3
      - medium
      - The first gated RTL opened its gates during reset from the internal
@@ -289,7 +290,8 @@ plan's sections on clock gating and on scan enable distribution give them.
        failed the reset scheme.
      - The gates take the reset from the synchronizer's last flop, without
        the bypass.
-     - Sign-off's crossing check on the 1.1 layout, and sign-off r5.
+     - Closure c1 (sign-off's crossing check, 10 of 10 on the 1.1 layout)
+       and sign-off r5.
    * - H1
      - high
      - The hand-off timing models had no on-chip variation, so derated flat
