@@ -198,3 +198,14 @@ routing. Cell area leaves out SRAMs and fill.
      -
      -
      - equivalent in functional mode, through the synthesized netlist
+   * - t1
+     - 0f3a195
+     - 1
+     - GDS, whole sign-off
+     - +0.136
+     - 0
+     - +0.064
+     -
+     - 0
+     - 2.23
+     - trial run on an intermediate 1.1 layout, ``SIGNOFF PASS``

@@ -124,7 +124,9 @@ Release 1.1 changes three things, each with a row in `doc/design_review.rst`:
 The 1.1 layout below is the one that the committed flow builds, checked in
 closure c1 with sign-off's layout and timing checks and every own check. It
 is not signed off: DRC, LVS, gate-level simulation and the record are left
-to sign-off r5.
+to sign-off r5. A whole trial run on an earlier 1.1 layout (commit 0f3a195,
+before the tree's last change) ended in `SIGNOFF PASS`, DRC with the extra
+rules included, in just under two hours (`runs/signoff-t1.rst`).
 
 | Figure | Target of 1.1 | Release 1.0 (sign-off r4, m1) | 1.1 layout (closure c1) |
 |---|---|---|---|
