@@ -18,6 +18,8 @@ synthesizes to 100,821.
 
 ![Routed layout](doc/layout_routed.png)
 
+The picture is the routed 1.1 layout of closure c1.
+
 ## Status
 
 Release 1.0 is signed off and released. Sign-off run r4, `make signoff SIGNOFF_ARGS=--record`
@@ -30,8 +32,8 @@ Release 1.1 is in progress and not yet signed off. It clock-gates the
 control units' held registers, builds the scan-enable tree from the
 floorplan, and hands off derated timing models and constraints that stand
 alone. Its layout closes in the flow (closure record c1), and the section on
-release 1.1 below gives its figures so far. Sign-off r5, its release run and
-hand-off h3 are still to come.
+release 1.1 below gives its figures so far. Sign-off r5 and its release run
+are still to come, and hand-off h3 is to be confirmed on r5's layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
