@@ -282,15 +282,21 @@ report-power:
 
 # Scan enable tree of a layout at both corners, each in a session of its own
 SCAN_ENABLE_DEF ?= $(RESULTS)/6_cts.def
-SCAN_ENABLE_SPEF ?=
+# SCAN_ENABLE_SIGNOFF=build/signoff/NAME times the routed layout with that run's parasitics of each corner
+SCAN_ENABLE_SIGNOFF ?=
+SCAN_ENABLE_SPEF_slow = $(if $(SCAN_ENABLE_SIGNOFF),$(SCAN_ENABLE_SIGNOFF)/parasitics/slow_1p08V_125C.spef)
+SCAN_ENABLE_SPEF_fast = $(if $(SCAN_ENABLE_SIGNOFF),$(SCAN_ENABLE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef)
+define scan_enable_report
+	SCAN_ENABLE_DEF=$(SCAN_ENABLE_DEF) SCAN_ENABLE_SPEF=$(SCAN_ENABLE_SPEF_$(1)) SCAN_ENABLE_CORNER=$(1) \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/scan_enable_report.tcl \
+	    > $(RESULTS)/scan_enable_$(1).log 2>&1 || { tail -5 $(RESULTS)/scan_enable_$(1).log; exit 1; }
+	grep -v '^\[\|^read \|^wrote \|^depth' $(RESULTS)/scan_enable_$(1).log
+endef
+
 .PHONY: report-scan-enable
 report-scan-enable:
-	for corner in slow fast; do \
-	    SCAN_ENABLE_DEF=$(SCAN_ENABLE_DEF) SCAN_ENABLE_SPEF=$(SCAN_ENABLE_SPEF) SCAN_ENABLE_CORNER=$$corner \
-	        openroad -no_init -no_splash -threads $(THREADS) -exit flow/scan_enable_report.tcl \
-	        > $(RESULTS)/scan_enable_$$corner.log 2>&1 || { tail -5 $(RESULTS)/scan_enable_$$corner.log; exit 1; }; \
-	    grep -v '^\[\|^read \|^wrote ' $(RESULTS)/scan_enable_$$corner.log | grep -v '^depth' ; \
-	done
+	$(call scan_enable_report,slow)
+	$(call scan_enable_report,fast)
 
 # Sign-off's feed points, from the routed grid
 power-sources: $(RESULTS)/final.def flow/power_sources.tcl
