@@ -209,3 +209,14 @@ routing. Cell area leaves out SRAMs and fill.
      - 0
      - 2.23
      - trial run on an intermediate 1.1 layout, ``SIGNOFF PASS``
+   * - r5
+     - 574d06b
+     - 1
+     - GDS, whole sign-off
+     - +0.188
+     - 0
+     - +0.076
+     -
+     - 0
+     - 2.23
+     - release 1.1 layout, ``SIGNOFF PASS``, figures in ``runs/signoff.csv``
