@@ -269,7 +269,8 @@ plan's sections on clock gating and on scan enable distribution give them.
        synchronizer's own output.
      - Measurement m1 (before). Bench run b3 on the gated RTL. Equivalence
        q1 (``make equivalence-release``), the 1.1 netlist against release
-       1.0's RTL. Closure c1 (power 32.0 mW, crossings) and sign-off r5.
+       1.0's RTL. Closure c1 and sign-off r5 (power 32.0 mW, crossings, every
+       own check).
    * - P2
      - medium
      - The ``scan_en`` tree was a chain 72 deep with 3,682 buffers, using
@@ -279,9 +280,9 @@ plan's sections on clock gating and on scan enable distribution give them.
      - The net is kept from the placer's repair, and a script builds a
        five-level tree of 8 loads per buffer from the placed pins. Repair
        gets a 3.5 ns budget for it.
-     - Measurement m1 (cause). Closure c1 (``make report-scan-enable``:
-       2.85 ns insertion, +16.1 ns shift setup, +0.77 ns hold) and sign-off
-       r5.
+     - Measurement m1 (cause). Closure c1, and sign-off r5 with ``make
+       report-scan-enable`` on its extracted layout: 2.28 ns insertion,
+       +16.50 ns shift setup, +0.454 ns hold at the fast corner.
    * - P3
      - medium
      - The first gated RTL opened its gates during reset from the internal
@@ -290,8 +291,8 @@ plan's sections on clock gating and on scan enable distribution give them.
        failed the reset scheme.
      - The gates take the reset from the synchronizer's last flop, without
        the bypass.
-     - Closure c1 (sign-off's crossing check, 10 of 10 on the 1.1 layout)
-       and sign-off r5.
+     - Closure c1 and sign-off r5 (sign-off's crossing check, 10 of 10 on
+       the 1.1 layout).
    * - H1
      - high
      - The hand-off timing models had no on-chip variation, so derated flat
@@ -303,7 +304,7 @@ plan's sections on clock gating and on scan enable distribution give them.
        compares each with derated flat timing.
      - Hand-off h2b, the check on the release layout's views before and
        after, and its two planted faults. Hand-off h3, the check passing on
-       the 1.1 layout's views.
+       the 1.1 layout's views, again in sign-off r5's clean checkout.
    * - H2
      - high
      - The hand-off constraints sourced the sign-off command's procedures
@@ -316,4 +317,4 @@ plan's sections on clock gating and on scan enable distribution give them.
        sign-off's.
      - Hand-off h2b, the check on the release layout's views (4 of 4
        within 5 ps of sign-off r4) and its three planted faults. Hand-off h3,
-       4 of 4 within 5 ps of sign-off's slacks on the 1.1 layout.
+       4 of 4 within 5 ps of sign-off r5's slacks on the 1.1 layout.

@@ -9,21 +9,20 @@ later. The amplifier interface sends the relay's trip and close inputs and
 takes the playback stream on the south edge, and the host reaches every
 register and memory over the configuration ring on the west edge.
 
-The figures below are those of the release layout, built from commit
-dbf6586 and judged by the whole sign-off run r4. The hand-off views of
-hand-off h2 are built from the same layout. The README gives the sign-off
-verdict of release 1.0 and every item that stays open.
+The figures below are those of release 1.1, whose layout commit 574d06b
+builds and the whole sign-off run r5 judged. The views of hand-off h3 are
+built from the same layout. The README gives the sign-off verdict of each
+release and every item that stays open.
 
-Release 1.1 is not yet signed off, and it changes what the chip sees in
-three ways (closure c1 and hand-off h3). The block draws 32.0 mW at the
-typical corner on the workload where release 1.0 drew 94.1 mW, since 275
-clock gates stop the control units' held registers. The gates sit high in
-the clock tree, so the mean clock arrival of ``clk`` rises to 1.975, 1.287
-and 0.887 ns at the slow, typical and fast corners. ``scan_en`` reaches its
-19,011 pins through a tree of five levels with 2.9 ns of insertion delay at
-the slow corner and at least 0.75 ns at the fast corner (estimates on the
-clock-tree database), so the tester's budget of half the shift period leaves
-about 16 ns of setup. The pins, outline, grid and SRAMs do not change.
+Release 1.1 changes what the chip sees in three ways against release 1.0.
+The block draws 32.0 mW at the typical corner on the workload where release
+1.0 drew 94.1 mW, since 275 clock gates stop the control units' held
+registers. The gates sit high in the clock tree, so the mean clock arrival
+of ``clk`` rises from 1.712, 1.094 and 0.741 ns to 1.975, 1.287 and 0.887 ns
+at the slow, typical and fast corners. ``scan_en`` reaches its 19,011 pins
+through a tree of five levels in place of 1.0's chain, which leaves the
+tester's shift budget most of its 20 ns (see Scan). The pins, outline, grid
+and SRAMs do not change.
 
 Outline and neighbours
 ----------------------
@@ -32,8 +31,8 @@ The die is 4205.76 x 1058.40 um (4.451 mm\ :sup:`2`) around a core of
 4200.96 x 1050.84 um, fixed at RTL freeze from 113,955 synthesized cells at
 61.96% starting utilization (rtl-freeze). The core lies 2.40 um inside the
 die on the west and east edges and one row, 3.78 um, on the north and south
-edges. Routed, the cells and SRAMs take 65.9% of the core without fill
-(layout checks). Every place below is given from the die's lower left
+edges. Routed, the cells and SRAMs take 65.3% of the core without fill
+(sign-off r5; 65.9% at release 1.0). Every place below is given from the die's lower left
 corner.
 
 The network solver abuts the north edge and the amplifier interface lies to
@@ -49,7 +48,7 @@ view ``build/handoff/homer_ame_pins.csv``, one line a pin with its edge, its
 place along the edge in um, its layer and its direction. The abstract carries
 the same shapes. The floorplan script places each group as one row in the
 order below, centred in its gap. Places are the pin centres in the abstract of
-hand-off h2.
+hand-off h3, the same as at release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -120,11 +119,11 @@ delays.
 The table gives the insertion delay from the clock port to the registers
 (mean, with the spread in parentheses) and the offsets of the port registers
 from that mean. They come from our routed clock check
-(``make check-clock-routed``) on the release layout, which uses one nominal
-extraction for both corners, so they are estimates. Sign-off r4, on its own
-corner sets, put the mean arrival at the registers at 1.712 ns on ``clk`` and
-0.801 ns on ``ring_clk`` at the slow corner, 1.094 and 0.524 ns at typical,
-and 0.741 and 0.361 ns at fast. Its worst port register lies 0.053 ns from
+(``make check-clock-routed``) on the 1.1 layout, which uses one nominal
+extraction for both corners, so they are estimates. Sign-off r5, on its own
+corner sets, put the mean arrival at the registers at 1.975 ns on ``clk`` and
+1.176 ns on ``ring_clk`` at the slow corner, 1.287 and 0.767 ns at typical,
+and 0.887 and 0.531 ns at fast. Its worst port register lies 0.098 ns from
 the mean at the slow corner, against a limit of 0.5 ns.
 
 .. list-table::
@@ -136,19 +135,19 @@ the mean at the slow corner, against a limit of 0.5 ns.
      - Port register offsets, slow / fast (ns)
      - Offset limit of sign-off
    * - ``clk``, 18,556 registers
-     - 1.650 (1.565 to 1.719)
-     - 0.771 (0.711 to 0.850)
-     - -0.059 to +0.015 / -0.024 to +0.043, 249 registers
+     - 1.897 (1.802 to 2.040)
+     - 0.928 (0.865 to 1.031)
+     - -0.085 to +0.077 / -0.062 to +0.076, 249 registers
      - 0.300 ns
    * - ``clk``, 7 SRAMs
-     - 1.600 (1.581 to 1.637)
-     - 0.758 (0.733 to 0.776)
+     - 1.875 (1.816 to 1.943)
+     - 0.926 (0.872 to 0.997)
      -
      -
    * - ``ring_clk``, 168 registers
-     - 0.773 (0.763 to 0.787)
-     - 0.376 (0.366 to 0.387)
-     - -0.010 to +0.010 / -0.009 to +0.008, 19 registers
+     - 1.147 (1.120 to 1.173)
+     - 0.547 (0.531 to 0.568)
+     - -0.027 to -0.002 / -0.012 to -0.001, 18 registers
      - 0.800 ns
 
 Every port budget counts from the mean clock arrival at the block's
@@ -191,10 +190,11 @@ the block's hold checks assume that no neighbour output changes before that
 instant. Sign-off times the ports with a ``sg13g2_buf_4`` driver at every
 input and 10 fF at every output, and holds output edges to 0.4 ns. The
 timing models count their arcs from the clock pins, so they hold the
-insertion delay. In sign-off r4 the worst setup slack at the slow corner was
-+0.205 ns in the functional mode and +0.198 ns in the shift mode, where
-``scan_en`` binds, and the worst hold slack at the fast corner was +0.083 ns
-in the functional mode and +0.077 ns in the shift mode.
+insertion delay. In sign-off r5 the worst setup slack at the slow corner was
++0.188 ns in the functional mode, and the shift mode's worst was +0.268 ns
+of recovery where ``rst_n`` reaches the reset pins through the test bypass.
+The worst hold slack at the fast corner was +0.076 ns in both modes, at a
+playback SRAM's data input.
 
 Resets
 ------
@@ -279,15 +279,15 @@ block together.
      - Left to the chip
      - Run
    * - VDD
-     - 0.07% (0.84 mV)
-     - 2.93%
-     - sign-off r4
+     - 0.063% (0.75 mV)
+     - 2.937%
+     - sign-off r5
    * - VSS
-     - 0.045% (0.54 mV)
-     - 2.955%
-     - sign-off r4
+     - 0.057% (0.69 mV)
+     - 2.943%
+     - sign-off r5
 
-These figures rest on the power of the workload run (94.1 mW at the typical
+These figures rest on the power of the workload run (32.0 mW at the typical
 corner, 1.20 V and 25 C, and the 6.45 ns period) and on ideal sources at the
 assumed TopMetal2 crossings.
 
@@ -306,11 +306,11 @@ The block has full scan in 16 chains. No chain mixes the clocks.
    * - 0 to 14
      - ``clk``
      - fourteen chains of 1,237 and one of 1,238
-     - scan check on the release layout
+     - scan check in sign-off r5
    * - 15
      - ``ring_clk``
      - 168
-     - scan check on the release layout
+     - scan check in sign-off r5
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, with no inversion. The
 tester shifts both domains from one 40 ns clock, driven in phase onto
@@ -323,12 +323,15 @@ mode it is timed as an input with 50% of the shift period (20 ns) against
 in-phase clocks. Functional mode holds both controls low. ``scan_out`` has
 no defined value outside scan, and the chip must not use it.
 
-The scan check shifted all 16 chains through the routed netlist of the
-release layout with no wrong bit, and sign-off r4 ran it again after its own
-checks. In sign-off r4 the ``scan_en`` tree had +0.198 ns of setup slack at
-the slow corner and +0.077 ns of hold slack at the fast corner. The tree is a
-buffer chain about 73 deep that uses 19.9 ns of its 20 ns, so a tester that
-takes more than its half period for ``scan_en`` fails shift.
+The scan check shifted all 16 chains through the routed netlist of the 1.1
+layout with no wrong bit after sign-off r5. ``scan_en`` reaches its 19,011
+pins through a tree of 3,634 buffers, 18 deep. On r5's extracted parasitics
+with the shift constraints its insertion delay is 2.28 ns at the slow corner
+and 0.47 to 1.07 ns at the fast corner, which leaves +16.50 ns of setup at
+its pins at the slow corner and +0.454 ns of hold at the fast corner
+(``make report-scan-enable``), so a tester may take up to about 36 ns of the
+40 ns period for ``scan_en``. At release 1.0 the tree was a chain about 73
+deep with +0.198 ns of setup.
 
 SRAMs
 -----
@@ -362,16 +365,18 @@ Metal fill and density
 ----------------------
 
 The block carries filler cells, without decap cells, but no metal fill.
-Sign-off's DRC therefore did not check density (sign-off r2 and r4). The chip's fill
+Sign-off's DRC therefore did not check density (sign-off r2, r4 and r5). The chip's fill
 covers the block's area, and density is judged on the chip.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views from the routed layout into
-``build/handoff``. Hand-off h2 built them from the release layout, and
+``build/handoff``. Hand-off h2 built them from the release 1.0 layout, and
 hand-off h2b built them again from that layout with the scripts of release
-1.1, which derate the models and write standalone constraints.
+1.1, which derate the models and write standalone constraints. Hand-off h3
+built the views of the 1.1 layout and confirmed them in sign-off r5's clean
+checkout.
 
 .. list-table::
    :header-rows: 1
@@ -403,13 +408,13 @@ pessimistic, by 17% in resistance and about 2% in capacitance.
 
    * - Check
      - What it holds
-     - Result, hand-off h2
+     - Result, hand-off h3
    * - ``make check-handoff-timing``
      - every port's setup and hold slack of each model within 3 ps (slow)
        or 2 ps (fast) of derated flat timing of the netlist with that
        corner's SPEF, and the clock-to-output slack on the side that the
        chip times with that model
-     - pass at slow and fast (hand-off h2b, release layout)
+     - pass at slow and fast
    * - ``make check-handoff-abstract``
      - every pin of the abstract on the edge, place and layer of the pin
        order, supplies on TopMetal1 alone, nothing on TopVia2 or TopMetal2
@@ -418,7 +423,7 @@ pessimistic, by 17% in resistance and about 2% in capacitance.
      - each mode's constraints load in a session that holds only the hand-off
        views and the kit's Liberty files, and give sign-off's worst setup
        and hold slacks within 5 ps
-     - pass, 4 of 4 (hand-off h2b, against sign-off r4)
+     - pass, 4 of 4, against sign-off r5
 
 The models carry the block's 5% derates. Setup and hold arcs hold the
 derated margin of each input's worst path at both corners. The slow model's
@@ -426,7 +431,7 @@ clock-to-output tables carry the late derate and the fast model's the early
 one, because a model has one table per arc: the chip takes its setup checks
 from the slow model and its hold checks from the fast one, and must not
 derate the model again. The other side of each table is kinder than derated
-flat timing (up to 0.397 ns at slow and 0.151 ns at fast on the release
+flat timing (up to 0.341 ns at slow and 0.138 ns at fast on the 1.1
 layout), and so are loads under about 7 fF at slow, by up to 25 ps at 1 fF.
 There is no timing model of the shift mode. Each corner's model is written
 in a session that loads only that corner, so the fast model holds the fast
@@ -444,11 +449,11 @@ These figures rest on models rather than on the layout alone.
   typical (1.20 V, 25 C), slow (1.08 V, 125 C) and fast (1.32 V, -55 C). The
   fast one is paired with the cells' fast Liberty at -40 C.
 * The SRAM interior is not checked, since DRC and LVS treat the SRAMs as
-  black boxes (sign-off r4).
-* The power of 94.1 mW (sign-off r4) is taken at the typical corner (1.20 V,
+  black boxes (sign-off r5).
+* The power of 32.0 mW (sign-off r5) is taken at the typical corner (1.20 V,
   25 C) and takes its activity from the testbench's workload run, simulated
   without cell delays, so glitches are left out.
-* The static drop (sign-off r4) rests on that power and on ideal sources at
+* The static drop (sign-off r5) rests on that power and on ideal sources at
   the assumed TopMetal2 crossings.
 * The insertion delays and port offsets of our routed clock check use one
   nominal extraction for both corners, and the hand-off's corner parasitics

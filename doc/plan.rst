@@ -281,12 +281,13 @@ setup time have 20 ns. We design the tree for an insertion delay of at most
 5 ns at the slow corner, which keeps at least 15 ns of that budget in hand.
 Repair, which trades any slack it sees for smaller cells and rebuilds the
 tree as it does, gets 3.5 ns (``SCAN_ENABLE_BUDGET``), so that what it
-leaves still meets the target. At the fast corner the tester's minimum delay is 0
-at the mean clock arrival, and ``clk`` reaches its registers about 0.74 ns
-after its pin (sign-off r4). Every pin's scan enable must arrive after its
-clock, so the tree's own insertion at the fast corner has to exceed the
-clock's by the hold time and 50 ps of uncertainty. The tree meets this by its
-depth, without delay cells.
+leaves still meets the target. At the fast corner the tester's minimum
+delay is 0 at the mean clock arrival, which is 0.74 ns after the clock pin
+at release 1.0 and 0.89 ns at 1.1 (sign-off r4 and r5). A pin whose clock
+comes later than that mean needs the tree's own insertion to exceed the
+difference by the hold time and 50 ps of uncertainty. The tree meets this by
+its depth, without delay cells (at least 0.47 ns of insertion at the fast
+corner in sign-off r5).
 
 The kit limits every output to 8 loads, so the tree has five levels
 (8\ :sup:`5` = 32,768 covers 19,011 pins). ``flow/scan_enable_tree.tcl``
@@ -309,7 +310,8 @@ At 8 loads a buffer the tree needs at least 2,377 + 298 + 38 + 5 + 1 = 2,719
 buffers. Half of release 1.0's 3,682 would need more than 10 loads on each
 leaf buffer, so that count can't be reached within the kit's fanout limit.
 The script places 2,720, and repair adds about 900 on the long upper wires
-and to speed the tree up to its budget (3,605 in closure c1).
+and to speed the tree up to its budget. Routing's repair adds a few more
+(3,634 on the layout of sign-off r5).
 
 Port budgets
 ------------

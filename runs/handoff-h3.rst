@@ -55,11 +55,20 @@ figure that the check compares with is now sign-off's worst over its setup,
 recovery and output setup items (and hold, removal and output hold for the
 fast corner), as the Makefile states.
 
+Confirmed on sign-off r5's checkout
+-----------------------------------
+
+After sign-off r5 we ran the same four targets in r5's clean clone of
+commit 574d06b, on r5's layout and its sign-off results. They took 719 s and
+all passed with the lines above, digit for digit. The views are those of the
+working build: the netlist, abstract, models, constraints, pin order and
+slice script are identical files, the SPEF files differ only in their date
+line, and the GDS only in the dates of its structures (1,260 of 176,667,088
+bytes).
+
 Not checked
 -----------
 
-The views were built from the working build, not from a clean checkout,
-and sign-off r5 has not yet run on this layout. The points that hand-off
-h2b lists as uncompared (the other side of each clock-to-output table,
-loads under 7 fF, clock-tree latency arcs, the reset ports, shift mode)
-stay uncompared.
+The points that hand-off h2b lists as uncompared (the other side of each
+clock-to-output table, loads under 7 fF, clock-tree latency arcs, the reset
+ports, shift mode) stay uncompared.
