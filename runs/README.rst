@@ -220,3 +220,14 @@ routing. Cell area leaves out SRAMs and fill.
      - 0
      - 2.23
      - release 1.1 layout, ``SIGNOFF PASS``, figures in ``runs/signoff.csv``
+   * - release 1.1
+     - 0ced844 (layout of 574d06b)
+     - 1
+     - whole sign-off at the release bars
+     - +0.188
+     - 0
+     - +0.076
+     -
+     - 0
+     - 2.23
+     - release run of 1.1, ``SIGNOFF PASS``

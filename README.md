@@ -18,45 +18,45 @@ synthesizes to 100,821.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is the routed 1.1 layout of closure c1.
+The picture is the routed layout of release 1.1 (sign-off r5).
 
 ## Status
 
-Release 1.0 is signed off and released. Sign-off run r4, `make signoff SIGNOFF_ARGS=--record`
-in a clean clone of commit dbf6586, ended in `SIGNOFF PASS` with 30 checks
-passed and every own check passing (`runs/signoff-r4.rst`). The table below
-gives its figures. RTL is frozen, and the outline with it, as the RTL
-freeze record in `runs/` gives.
-
-Release 1.1 is in progress and not yet signed off. It clock-gates the
-control units' held registers, builds the scan-enable tree from the
-floorplan, and hands off derated timing models and constraints that stand
-alone. Its layout closes in the flow (closure record c1), and the section on
-release 1.1 below gives its figures so far. Sign-off r5 and its release run
-are still to come, and hand-off h3 is to be confirmed on r5's layout.
+Release 1.1 is signed off and released. Sign-off run r5, `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of commit 574d06b, ended in
+`SIGNOFF PASS` with 29 checks passed and every own check passing
+(`runs/signoff-r5.rst`). Its release run, in a clean clone of commit 0ced844
+on that layout, ended in `SIGNOFF PASS` with 31 checks passed, nothing open,
+the lock compared and each own check failing on its planted fault
+(`runs/release-1.1.rst`). r5's clone lay outside the project's usual
+folder, so r5 left the lock uncompared, and the release run compared it. The
+table below gives r5's figures. Release 1.0 stays released and buildable
+from its commit, as its section below says. RTL is frozen, and the outline with it, as
+the RTL freeze record in `runs/` gives. The RTL change of 1.1 (clock gates)
+came after the freeze, and the outline did not move.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, setup | 6.45 ns, no negative slack | +0.205 ns (func), +0.198 ns (shift, the `scan_en` tree) | sign-off r4 |
-| Hold, every corner and mode | no negative slack | +0.077 ns (shift, `scan_en`), +0.083 ns (func), fast corner | sign-off r4 |
-| Latency, Thevenin word to current | at most 36 cycles | 27 cycles in every bench run | sign-off r4 (bench) |
-| Full 48-pole step, first word to last current | at most 83 cycles at one lane | 74 cycles | sign-off r4 (goals) |
-| Static IR drop | 3% per rail | 0.07% (VDD), 0.045% (VSS), from the chip's TopMetal2 feed points | sign-off r4 |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations | sign-off r4 (routing) |
-| DRC and LVS | the kit's decks, no marker, no waiver | 0 markers on 862 rules, extra rules included; LVS clean | sign-off r4 |
-| Power, workload run | | 94.1 mW at the typical corner | sign-off r4 |
-| Coverage, lines and branches | 90% each | 98.6% and 97.2% | sign-off r4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off r4 |
-| Synthesized cells | about 105,000 (planned for two lanes), at most 210,000 | 114,026 at one lane | sign-off r4 (size) |
-| Starting utilization | 62% | 62.0% at floorplan, 65.9% routed without fill | RTL freeze, sign-off r4 (placement) |
-| Bit slices | every lane register bit within two rows of its site | 8,914 bits, all on their sites in x and in y | `make check-slices`, sign-off r4 |
+| Core clock, slow corner, setup | 6.45 ns, no negative slack | +0.188 ns (func), +0.268 ns (shift, recovery of `rst_n` behind the test bypass) | sign-off r5 |
+| Hold, every corner and mode | no negative slack | +0.076 ns (func and shift, a playback SRAM's data input), fast corner | sign-off r5 |
+| Latency, Thevenin word to current | at most 36 cycles | 27 cycles in every bench run | sign-off r5 (bench) |
+| Full 48-pole step, first word to last current | at most 83 cycles at one lane | 74 cycles | sign-off r5 (goals) |
+| Static IR drop | 3% per rail | 0.063% (VDD), 0.057% (VSS), from the chip's TopMetal2 feed points | sign-off r5 |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations | sign-off r5 (routing) |
+| DRC and LVS | the kit's decks, no marker, no waiver | 0 markers on 862 rules, extra rules included; LVS clean | sign-off r5 |
+| Power, workload run | at most 60 mW (release 1.1) | 32.0 mW at the typical corner | sign-off r5 |
+| Coverage, lines and branches | 90% each | 98.6% and 97.1% | sign-off r5 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off r5 |
+| Synthesized cells | about 105,000 (planned for two lanes), at most 210,000 | 100,814 at one lane | sign-off r5 (size) |
+| Starting utilization | 62% | 62.0% at floorplan, 65.3% routed without fill | RTL freeze, sign-off r5 (placement) |
+| Bit slices | every lane register bit within two rows of its site | 8,914 bits, all on their sites in x and in y | `make check-slices`, sign-off r5 |
 
-Every figure is from the layout that commit dbf6586 builds. Sign-off's
-checks and their outcome are recorded in `runs/` for runs r1 to r4 and for
-the release run. The block is flat, so flat timing across a hierarchy does
-not apply: there is no hardened partition whose timing view could hide a
-path, and sign-off times every path of the one level on its extracted
-layout.
+Every figure is from the layout that commit 574d06b builds (`final.def`
+SHA-256 1018a1ed70670bef...). Sign-off's checks and their outcome are
+recorded in `runs/` for runs r1 to r5 and for both release runs. The block is
+flat, so flat timing across a hierarchy does not apply: there is no hardened
+partition whose timing view could hide a path, and sign-off times every path
+of the one level on its extracted layout.
 
 ## Own checks
 
@@ -86,29 +86,36 @@ shift slack) are reports, not checks.
 `signoff/pending` is empty. These items are open, or pass with little to
 spare.
 
-- Release 1.1 is not signed off: sign-off r5, the release run and hand-off
-  h3 are still to run on its layout.
-- The scan-enable tree of 1.1 holds 3,605 buffers, where half of release
-  1.0's 3,682 was asked. Within the kit's limit of 8 loads a buffer any
-  tree needs at least 2,719 (the plan derives this), so that target can't be
-  met, and repair adds about 900 on long wires (closure record c1).
+- The scan-enable tree holds 3,634 buffers, where the 1.1 target was at most
+  half of release 1.0's 3,682 (1,841). Within the kit's limit of 8 loads a
+  buffer any tree needs at least 2,719 (the plan derives this), so the
+  target can't be met. Repair adds about 900 more on the long upper wires.
+  It is a listed miss of release 1.1.
 - The shift-mode timing rests on the tester driving `clk` and `ring_clk` from
   one 25 MHz clock in phase, pulsing one clock at a time in capture and
   holding both resets inactive, as the plan states.
+- Functional hold is +0.076 ns at a playback SRAM's data input (1.0:
+  +0.083 ns).
 - The timing models are checked on the side that the chip times with each:
   setup and maximum clock-to-output from the slow model, hold and minimum
   clock-to-output from the fast one. The other sides, loads under 7 fF, the
   clock-tree latency arcs and the reset ports are not compared (hand-off
-  h2b).
-- Eight mutants survive on the 1.1 RTL, three of them new weaknesses of the
-  locked bench (`runs/bench-b3.rst`).
+  h2b). The shift constraints file is 6.2 MB.
+- Six mutants survive in r5, three of 30 and three of 20 in control logic.
+  Bench record b3 describes each kind and the test that would catch it. Two
+  come from the clock gates themselves and change no functional output, two
+  (a reclosed pole's entry load and a closing timer's condition) are
+  weaknesses of the locked bench on the gated RTL, and two were there at
+  release 1.0.
 - The release equivalence holds `scan_mode` low. In test mode a reset that
   ends can let a gated register load once, which the tester's held resets
-  rule out.
+  rule out (record q1).
 
-## Release 1.1 (in progress)
+## Release 1.1
 
-Release 1.1 changes three things, each with a row in `doc/design_review.rst`:
+Release 1.1 is commit 0ced844, whose flow builds the layout of sign-off
+r5, and its release run passed at the release bars (`runs/release-1.1.rst`).
+It changes three things, each with a row in `doc/design_review.rst`:
 
 - The control units' held register groups sit behind 275 clock gates, each
   opened by its group's own load condition (plan, clock gating and scan).
@@ -119,35 +126,51 @@ Release 1.1 changes three things, each with a row in `doc/design_review.rst`:
   west pin (plan, scan enable distribution). The cause of 1.0's chain is in
   measurement m1.
 - The hand-off timing models carry sign-off's derates, and each mode's
-  constraints stand alone (hand-off h2b on the release layout). Hand-off h3
-  built the views of the 1.1 layout, and every hand-off check passed on
-  them.
+  constraints stand alone (hand-off h2b on the release 1.0 layout). Hand-off
+  h3 built the views of the 1.1 layout, and every hand-off check passed on
+  them, again from r5's clean checkout.
 
-The 1.1 layout below is the one that the committed flow builds, checked in
-closure c1 with sign-off's layout and timing checks and every own check. It
-is not signed off: DRC, LVS, gate-level simulation and the record are left
-to sign-off r5. A whole trial run on an earlier 1.1 layout (commit 0f3a195,
-before the tree's last change) ended in `SIGNOFF PASS`, DRC with the extra
-rules included, in just under two hours (`runs/signoff-t1.rst`).
+The 1.1 figures are sign-off r5's. Those of the scan-enable tree come from
+`make report-scan-enable` on r5's layout with r5's extracted parasitics and
+the shift constraints (derates included). Power by unit comes from `make
+report-power` on r5's power report, with each clock buffer's power shared
+among the units of the registers below it.
 
-| Figure | Target of 1.1 | Release 1.0 (sign-off r4, m1) | 1.1 layout (closure c1) |
+| Figure | Target of 1.1 | Release 1.0 (r4, m1) | Release 1.1 (r5) |
 |---|---|---|---|
 | Power, typical corner, workload | at most 60 mW | 94.14 mW | 32.03 mW |
-| Registers and clock tree power | | 63.79 + 26.24 mW | 16.08 + 11.19 mW |
-| Control units' registers, by unit | | recorder 22.40, pole-state 13.11, streamer 12.66, sequencer 7.91, ring 2.13 mW | 4.53, 0.30, 3.55, 1.67, 0.50 mW |
-| Scan-enable tree, buffers and depth | at most 1,841 buffers | 3,682, 72 deep | 3,605, 18 deep (missed: at least 2,719 at 8 loads) |
-| Its insertion delay, slow corner | at most 5 ns | 19.0 ns | 2.85 ns (estimate) |
-| Shift setup at its ends | at least +15 ns | +0.198 ns | +16.1 ns (estimate) |
-| Shift hold at its ends, fast corner | at least +0.08 ns | +0.077 ns | +0.77 ns (estimate) |
+| Registers, clock gates and clock tree | | 63.79, 0.03 and 26.24 mW | 16.08, 0.66 and 11.19 mW |
+| Clock tree buffers and inverters | | 3,564 | 6,368 |
+| Registers by unit: recorder, pole-state, streamer, sequencer, ring | | 22.40, 13.11, 12.66, 7.91, 2.13 mW | 4.53, 0.30, 3.55, 1.67, 0.50 mW |
+| Registers of the lane and the top | | 4.06, 1.52 mW | 4.06, 1.46 mW |
+| Clock tree by unit: recorder, pole-state, streamer, sequencer, ring | | 8.20, 5.62, 6.11, 2.90, 1.16 mW | 3.05, 0.74, 2.99, 1.22, 0.45 mW |
+| Clock tree of the lane and the top | | 1.82, 0.44 mW | 2.05, 0.67 mW |
+| Scan-enable tree, buffers and depth | at most 1,841 buffers | 3,682, 72 deep | 3,634, 18 deep (missed: at least 2,719 at 8 loads) |
+| Its insertion delay, slow corner | at most 5 ns | 19.0 ns | 2.28 ns |
+| Shift setup at its ends, slow corner | at least +15 ns | +0.198 ns | +16.50 ns |
+| Shift hold at its ends, fast corner | at least +0.08 ns | +0.077 ns | +0.454 ns |
 | Standard cells, fill aside | at most 1.0's | 135,080, 2,255,112 um2 | 125,933, 2,231,649 um2 |
-| Setup, slow corner, func and shift | positive | +0.205, +0.198 ns | +0.188, +4.69 ns |
+| Setup, slow corner, func and shift | positive | +0.205, +0.198 ns | +0.188, +0.268 ns (recovery; setup +4.69) |
 | Hold, fast corner, func and shift | positive | +0.083, +0.077 ns | +0.076, +0.076 ns |
 | Static IR drop, VDD and VSS | 3% per rail | 0.07%, 0.045% | 0.063%, 0.057% |
 | Mean clock arrival of `clk`, slow, typical, fast | | 1.712, 1.094, 0.741 ns | 1.975, 1.287, 0.887 ns |
 
-Figures marked as estimates come from `make report-scan-enable` on the
-clock-tree database. The other 1.1 figures are sign-off's, from its
-`--only` run on the layout in closure c1.
+The flow's setup and hold margins are those of 1.0. Synthesis alone aims
+0.3 ns past the setup uncertainty, after one synthesis left the lane's
+square-root stage short (closure c1). The gates sit high in the clock tree,
+so `clk` reaches the registers later and the tree holds more buffers, one
+subtree below each gate, while it draws less than half of 1.0's power.
+
+The buffer count of the scan-enable tree is the one target missed. Closure
+c1 built four trees on the way (3,099, 3,346, 3,085 and 3,605 buffers at the
+clock-tree stage), each with a well-founded change to the tree or to repair,
+and the bound of 2,719 shows that no tree within the fanout limit reaches
+1,841.
+
+Release 1.1 and its hand-off views are rebuilt from a checkout of commit
+0ced844 by the commands that the release 1.0 section gives, followed by
+`make check-handoff-constraints`. The views are the same files, now with
+derated timing models and constraints that stand alone.
 
 ## Release 1.0
 
@@ -224,8 +247,10 @@ pytest. The hand-off constraints check also runs `strace`. Only `SIGNOFF PASS` i
     make picture     # doc/layout_placed.png and doc/layout_routed.png
     make report-power POWER_SIGNOFF=build/signoff/NAME   # power by unit from a sign-off run
     make report-scan-enable                               # the scan-enable tree of the clock-tree database
+    make report-scan-enable SCAN_ENABLE_DEF=build/homer_ame/final.def SCAN_ENABLE_SIGNOFF=build/signoff/NAME
+                                                          # the same on the routed layout with a sign-off run's parasitics
 
 `.ci/run` installs pytest and runs `make ci`. A clean `make ci` takes 15 to 27
-minutes on this machine, and a whole `make signoff` about four hours (r4 took
-230 minutes), most of it in the kit's DRC decks. The flow alone, synthesis
-to GDS, now takes about ten minutes at eight threads.
+minutes on this machine, and a whole `make signoff` about two hours (r5 took
+104 minutes), most of it in the kit's DRC decks. The flow alone, synthesis
+to GDS, takes four to ten minutes at eight threads.
