@@ -14,7 +14,7 @@ It is one flat block, `homer_ame`, on IHP SG13G2 at 155 MHz (6.45 ns) at the
 slow corner, with one arc lane (`LANES` = 1) and seven 256x64 SRAMs in a 4:1
 outline of 4200.96 x 1050.84 um (core). Release 1.0 synthesized to 114,026
 cells. The 1.1 RTL gates the clocks of the control units' held registers and
-synthesizes to 100,821.
+synthesizes to 100,814 (sign-off r5).
 
 ![Routed layout](doc/layout_routed.png)
 
