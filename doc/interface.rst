@@ -451,8 +451,10 @@ on the port unchanged until it is taken.
 Each word's sample goes to the playback buffer of its step's parity, at the
 pole's address. Step N's buffer is handed to the streamer at the edge 72
 cycles after edge s + 3 of the strobe that ends step N, with ``PB_SELECT`` as
-it stands in the cycle before. A selected pole with no word in that step is
-sent as {0x7FC00000, 0x7FC00000}. A buffer is being read from its handover
+it stands in the cycle before. A selected pole with no stored sample in that
+step (no word of the pole in the step, or its sample dropped as late) is sent
+as an empty sample, which revision 1 fills with zeros (see below). A buffer is
+being read from its handover
 edge to the edge at which its last sample is taken. With ready held high, a
 full selection of 48 poles takes 53 cycles from the handover to its last
 sample.
@@ -466,6 +468,49 @@ buffer is being read, including every sample of a step dropped at its first
 strobe, is dropped and counted in ``PB_LATE``. So is a sample that finds its
 lane's 16-entry sample queue full. With an empty selection nothing is sent
 and no step is dropped.
+
+Empty samples and ``PB_EMPTY``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's revision reads in ``CONFIG`` bits 15:8. Release 1.1 is revision
+0, and ECO 1 (release 1.2) is revision 1. The two differ only in the empty
+sample and in ``STATUS`` bit 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision 0 (release 1.1)
+     - Revision 1 (ECO 1)
+   * - empty sample on ``amp_pb_data``
+     - {0x7FC00000, 0x7FC00000}
+     - {0x00000000, 0x00000000}
+   * - ``STATUS`` bit 8
+     - reads 0, writes are ignored
+     - ``PB_EMPTY``, sticky, write 1 to clear
+   * - ``CONFIG``
+     - 0x00000000 + ``LANES``
+     - 0x00000100 + ``LANES``
+
+The amplifier interface's converters take the quiet NaN as a fault, so
+revision 1 sends zeros. A stored sample can also be all zeros (a pole with
+V = 0 gives i = 0 and u = 0), so software tells an empty sample by
+``PB_EMPTY`` and not by its value. ``PB_EMPTY`` is set by each empty sample
+that is taken at the port. When an empty sample is taken at edge t (both
+``amp_pb_valid`` and ``amp_pb_ready`` high), ``PB_EMPTY`` reads 1 from edge
+t + 2 on, until software writes 1 to bit 8 of ``STATUS``. A clearing write
+that takes effect at the same edge as a set leaves the bit set, as for the
+other bits.
+
+Only a taken sample sets the bit. While ``amp_pb_ready`` is held low, an
+empty sample stays on the port and sets nothing, and it sets the bit once at
+the edge that takes it. A dropped step is never handed over, and an empty
+selection sends nothing, so neither sets ``PB_EMPTY``. A core reset clears
+``PB_EMPTY`` with the other status bits, and ``amp_pb_valid`` falls with it,
+so a sample that is on the port when the reset asserts is never taken. A set
+that is still on its way (a sample taken in the two edges before the reset)
+is cleared with it. A ring reset alone does not touch ``PB_EMPTY``. Reading
+``STATUS`` does not clear it.
 
 Configuration ring
 ------------------
@@ -573,14 +618,15 @@ Register map
    * - 0x0001
      - ``CONFIG``
      - R
-     - ``LANES``
-     - bits 1:0 lane count
+     - 0x00000100 + ``LANES``
+     - bits 1:0 lane count, bits 15:8 revision (1 after ECO 1, 0 in release 1.1)
    * - 0x0002
      - ``STATUS``
      - R, W1C
      - 0
      - sticky bits: 0 ``BAD_POLE``, 1 ``HAZARD``, 2 ``SEQ_DONE``, 3 ``CONTACT_LOST``,
-       4 ``ARC_LOST``, 5 ``PB_DROPPED``, 6 ``PB_LATE``, 7 ``CONFLICT``
+       4 ``ARC_LOST``, 5 ``PB_DROPPED``, 6 ``PB_LATE``, 7 ``CONFLICT``,
+       8 ``PB_EMPTY`` (revision 1)
    * - 0x0003
      - ``WDATA_HI``
      - RW
