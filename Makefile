@@ -8,6 +8,7 @@ include tools/tools.mk
 include tests/checks.mk
 include tests/layout_checks.mk
 include tests/equivalence.mk
+include eco/eco.mk
 
 PYTHON_EXE ?= python3
 
