@@ -446,14 +446,20 @@ exactly one sample per selected pole, in ascending pole order, on
 ``amp_pb_data`` = {u, i}, with u in bits 63:32 and i in bits 31:0. A sample
 is offered with ``amp_pb_valid`` high and taken at a rising edge where
 ``amp_pb_valid`` and ``amp_pb_ready`` are both high. An offered sample stays
-on the port unchanged until it is taken.
+on the port unchanged until it is taken, except at a core reset (see the
+Resets section).
 
 Each word's sample goes to the playback buffer of its step's parity, at the
 pole's address. Step N's buffer is handed to the streamer at the edge 72
 cycles after edge s + 3 of the strobe that ends step N, with ``PB_SELECT`` as
-it stands in the cycle before. A selected pole with no stored sample in that
-step (no word of the pole in the step, or its sample dropped as late) is sent
-as an empty sample, which revision 1 fills with zeros (see below). A buffer is
+it stands in the cycle before. A selected pole is empty in a step when no
+merge write of that step stored a sample of it. That is the case when the
+solver sent no word of the pole, only words with a bad index or on the wrong
+lane, or when every sample of the pole was dropped as late or at a full sample
+queue. An empty pole is sent as an empty sample, which revision 1 fills with
+zeros (see below). A ring write to a playback buffer changes only the memory
+word. It never makes a pole empty or stored, and a stored pole is sent as the
+word that the buffer holds when the streamer reads it. A buffer is
 being read from its handover
 edge to the edge at which its last sample is taken. With ready held high, a
 full selection of 48 poles takes 53 cycles from the handover to its last
@@ -473,8 +479,8 @@ Empty samples and ``PB_EMPTY``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block's revision reads in ``CONFIG`` bits 15:8. Release 1.1 is revision
-0, and ECO 1 (release 1.2) is revision 1. The two differ only in the empty
-sample and in ``STATUS`` bit 8.
+0, and ECO 1 (release 1.2) is revision 1. The two differ in the empty sample,
+in ``STATUS`` bit 8 and in ``CONFIG`` bits 15:8, and in nothing else.
 
 .. list-table::
    :header-rows: 1
@@ -494,23 +500,39 @@ sample and in ``STATUS`` bit 8.
 
 The amplifier interface's converters take the quiet NaN as a fault, so
 revision 1 sends zeros. A stored sample can also be all zeros (a pole with
-V = 0 gives i = 0 and u = 0), so software tells an empty sample by
-``PB_EMPTY`` and not by its value. ``PB_EMPTY`` is set by each empty sample
-that is taken at the port. When an empty sample is taken at edge t (both
-``amp_pb_valid`` and ``amp_pb_ready`` high), ``PB_EMPTY`` reads 1 from edge
-t + 2 on, until software writes 1 to bit 8 of ``STATUS``. A clearing write
-that takes effect at the same edge as a set leaves the bit set, as for the
-other bits.
+V = +0 gives i = 0 and u = 0), and neither the amplifier interface nor
+software can tell such a sample from an empty one by its value. ``PB_EMPTY``
+is set by each empty sample that is taken at the port. It shows only that at
+least one empty sample was taken since its last clear, and records neither
+the pole nor the step.
+
+When an empty sample is taken at edge t (both ``amp_pb_valid`` and
+``amp_pb_ready`` high in the cycle that ends with t), the register bit is set
+at edge t + 2. This is one edge later than the general rule for status bits
+in the configuration ring section. The bit then reads 1 until software
+writes 1 to bit 8 of ``STATUS``. A clearing write applied at edge t + 2 or
+earlier leaves the bit set, since a set wins over a clear at the same edge.
+At the ports, the edge at which a clearing write is applied is known only to
+within the ring handshake, so for a take between the edge that samples B8 of
+the clearing frame and the first status frame that shows ``DONE`` the order
+is free, and the bit may end either set or clear.
 
 Only a taken sample sets the bit. While ``amp_pb_ready`` is held low, an
 empty sample stays on the port and sets nothing, and it sets the bit once at
 the edge that takes it. A dropped step is never handed over, and an empty
 selection sends nothing, so neither sets ``PB_EMPTY``. A core reset clears
 ``PB_EMPTY`` with the other status bits, and ``amp_pb_valid`` falls with it,
-so a sample that is on the port when the reset asserts is never taken. A set
-that is still on its way (a sample taken in the two edges before the reset)
-is cleared with it. A ring reset alone does not touch ``PB_EMPTY``. Reading
-``STATUS`` does not clear it.
+as for every sample. With E2 the second rising edge of ``clk`` after
+``rst_n`` falls, ``amp_pb_valid`` is low from E2, as in release 1.1. A sample
+offered in the cycle that ends with E2 is taken there if ``amp_pb_ready`` is
+high, but the block records nothing for it, and ``PB_EMPTY`` stays clear. A
+sample still offered after E2 is withdrawn and never offered again. A ring
+reset alone does not touch ``PB_EMPTY``. Reading ``STATUS`` does not clear
+it.
+
+Bits of ``STATUS``, ``CONFIG`` and ``PB_SELECT_HIGH`` outside their listed
+fields read 0 and ignore writes, in both revisions. Software writes 0 there,
+masks them on reads, and takes the lane count from ``CONFIG`` bits 1:0 only.
 
 Configuration ring
 ------------------
