@@ -38,7 +38,7 @@ for file in "$netlist" "$cell_lib" "$sram_lib" tools/equivalence.yaml tools/equi
 done
 [[ -f "$stages/ladder.txt" ]] || fail "missing synthesis stages in $stages"
 [[ "$lanes" =~ ^[0-9]+$ ]] || fail "no LANES setting"
-mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t design < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${EQUIVALENCE_DESIGN:-design.json}")
 [[ ${#design[@]} -gt 1 ]] || fail "no RTL files in design.json"
 
 # The synthesized and placed netlists are proved against the RTL alone, any later one through the placed one.
@@ -53,7 +53,7 @@ fi
 # with each run's inputs one folder below.
 mkdir -p build/eq
 work=$(realpath build/eq)
-name=$(basename "$netlist" .v)
+name=${EQUIVALENCE_NAME:-$(basename "$netlist" .v)}
 if [[ "$corrupt" == 1 ]]; then
   name=${name}_corrupt
 fi

@@ -33,7 +33,7 @@ done
 
 if [[ "${1:-}" == "--rtl" ]]; then
   work=${RESET_CHECK_DIR:-build/checks/reset_rtl}
-  mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  mapfile -t design < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${RESET_CHECK_DESIGN:-design.json}")
   [[ ${#design[@]} -gt 0 ]] || fail "no RTL files in design.json"
   [[ -z "$cut" ]] || fail "RESET_CUT applies to a netlist only"
   label=RTL
