@@ -299,6 +299,19 @@ report-scan-enable:
 	$(call scan_enable_report,slow)
 	$(call scan_enable_report,fast)
 
+# Clock trees of a layout by level and by subtree. CLOCK_TREE_SPEF, a routed extraction of that layout, adds the
+# arrivals at CLOCK_TREE_CORNER (slow, typical or fast).
+CLOCK_TREE_DEF ?= $(RESULTS)/final.def
+CLOCK_TREE_SPEF ?=
+CLOCK_TREE_CORNER ?= slow
+.PHONY: report-clock-tree
+report-clock-tree:
+	@mkdir -p $(RESULTS)
+	CLOCK_TREE_DEF=$(CLOCK_TREE_DEF) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_CORNER=$(CLOCK_TREE_CORNER) \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/clock_tree_report.tcl \
+	    > $(RESULTS)/clock_tree.log 2>&1 || { tail -5 $(RESULTS)/clock_tree.log; exit 1; }
+	grep -v '^\[\|^read \|^wrote ' $(RESULTS)/clock_tree.log
+
 # Sign-off's feed points, from the routed grid
 power-sources: $(RESULTS)/final.def flow/power_sources.tcl
 	SOURCES_DEF=$(RESULTS)/final.def SOURCES_FILE=signoff/power_sources.toml \

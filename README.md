@@ -77,9 +77,11 @@ release run plants a fault for each and sees it fail (faults record f1).
 | Release equivalence | `equivalence-release` | the synthesized netlist proved equal to release 1.0's RTL in functional mode, so that with `equivalence` and sign-off's `equiv` the RTL is equal to 1.0's (record q1) |
 | Hand-off views | `check-handoff-timing`, `check-handoff-abstract`, `check-handoff-constraints` | each timing model against derated flat timing, the abstract against the pin order, and each mode's standalone constraints against sign-off's slacks |
 
-`make report-power` (power by unit from a sign-off run's report) and `make
+`make report-power` (power by unit from a sign-off run's report), `make
 report-scan-enable` (the scan-enable tree by depth, its insertion delay and
-shift slack) are reports, not checks.
+shift slack) and `make report-clock-tree` (the clock trees by level and by
+clock-gate subtree, with arrivals where an extraction is given) are reports,
+not checks.
 
 ## Open items
 
@@ -249,6 +251,8 @@ pytest. The hand-off constraints check also runs `strace`. Only `SIGNOFF PASS` i
     make report-scan-enable                               # the scan-enable tree of the clock-tree database
     make report-scan-enable SCAN_ENABLE_DEF=build/homer_ame/final.def SCAN_ENABLE_SIGNOFF=build/signoff/NAME
                                                           # the same on the routed layout with a sign-off run's parasitics
+    make report-clock-tree CLOCK_TREE_SPEF=build/signoff/NAME/parasitics/slow_1p08V_125C.spef
+                                                          # the clock trees of the routed layout, arrivals at slow
 
 `.ci/run` installs pytest and runs `make ci`. A clean `make ci` takes 15 to 27
 minutes on this machine, and a whole `make signoff` about two hours (r5 took
