@@ -261,12 +261,17 @@ foreach {unit pattern} $units {
     puts $line
 }
 
-# Leaves as built against the bound and the estimate at the flow's cluster diameter and at twice it
+# Leaves as built against the bound and the estimates at the flow's cluster diameter and at twice it, and at the
+# flow's diameter if a leaf could take sinks of every gate of the unit
+set unit_places [dict create]
+dict for {cell places} $gate_places {
+    dict lappend unit_places [unit_of $cell] {*}$places
+}
 set line [format "%-21s %6s %6s" "leaf clusters" leaves bound]
 foreach diameter $diameters {
     append line [format " %6s" "$diameter um"]
 }
-puts $line
+puts "$line shared"
 foreach clock {clk ring_clk} {
     set places [dict get $trunk_places $clock]
     set line [format "%-21s %6d %6d" "$clock free-running" [count $trunk_leaves $clock] \
@@ -282,7 +287,8 @@ foreach {unit pattern} $units {
     foreach diameter $diameters {
         append line [format " %6d" [count $by_unit [list $unit clusters $diameter]]]
     }
-    puts $line
+    set diameter [lindex $diameters 0]
+    puts [format "%s %6d" $line [clusters [dict get $unit_places $unit] [expr {$diameter * [$block getDbUnitsPerMicron]}]]]
 }
 
 # Gate groups: sinks per gate, buffers below them and the mean span
