@@ -201,6 +201,337 @@ asynchronous edge directly. The minimum reset of 320 ns (8 ring cycles) covers
 the two synchronizer stages on either clock, these four flops and one
 handshake.
 
+Clock tree of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder runs one tree from each clock pin, with leaf clusters of at
+most 8 sinks within 60 um. Release 1.0 gated only the lane, with 12 gates.
+Release 1.1 adds 267 gates of the control units on ``clk`` and 8 on
+``ring_clk`` (see Clock gating and scan). Its trees hold 6,368 buffers and
+inverters where 1.0's held 3,564, and ``clk`` reaches the registers 0.263 ns
+later at the slow corner. The figures here come from clock-tree report t1 on
+the release 1.1 layout, which read the release 1.0 layout of measurement m1
+in the same way (``make report-clock-tree``). A cell's level counts the
+buffers, inverters and gates from the clock pin down to it, and a register's
+depth counts the cells above it.
+
+.. list-table:: ``clk`` by level, buffers and inverters of the trunk + below the gates
+   :header-rows: 1
+
+   * - Level
+     - 1.0 buffers
+     - 1.0 gates
+     - 1.0 registers and SRAMs
+     - 1.1 buffers
+     - 1.1 gates
+     - 1.1 registers and SRAMs
+   * - 1 to 3
+     - 8 + 0
+     -
+     -
+     - 5 + 0
+     -
+     -
+   * - 4
+     - 10 + 0
+     - 3
+     -
+     - 15 + 0
+     - 3
+     -
+   * - 5
+     - 9 + 3
+     - 6
+     -
+     - 28 + 3
+     - 24
+     -
+   * - 6
+     - 24 + 18
+     - 3
+     -
+     - 24 + 34
+     - 113
+     -
+   * - 7
+     - 158 + 89
+     -
+     -
+     - 55 + 259
+     - 86
+     -
+   * - 8
+     - 1,054 + 522
+     -
+     - 7,888
+     - 96 + 1,280
+     - 53
+     - 2,129
+   * - 9
+     - 575 + 1,050
+     -
+     - 10,675
+     - 546 + 3,902
+     -
+     - 16,337
+   * - 10
+     -
+     -
+     -
+     - 0 + 17
+     -
+     - 97
+   * - total
+     - 1,838 + 1,682
+     - 12
+     - 18,563
+     - 769 + 5,495
+     - 279
+     - 18,563
+
+A register counts on the level of the cell that drives its clock pin. The
+trunk is every cell above the gates, and below a gate lies its subtree.
+
+.. list-table:: Subtrees of release 1.1
+   :header-rows: 1
+
+   * - Subtree
+     - Gates
+     - Registers and SRAMs
+     - Span of a gate (um)
+     - Buffers
+     - Leaf buffers
+     - Sinks a leaf
+     - One leaf per 8 sinks of a gate
+   * - ``clk`` trunk
+     -
+     - 1,818
+     -
+     - 769
+     - 546
+     - 3.3
+     - 228
+   * - lane stage groups
+     - 12
+     - 8,959
+     - 1,299
+     - 1,722
+     - 1,419
+     - 6.3
+     - 1,125
+   * - pole-state file
+     - 97
+     - 2,176
+     - 550
+     - 1,485
+     - 1,229
+     - 1.8
+     - 296
+   * - fault sequencer
+     - 52
+     - 946
+     - 204
+     - 320
+     - 262
+     - 3.6
+     - 131
+   * - history recorder
+     - 85
+     - 2,800
+     - 389
+     - 994
+     - 775
+     - 3.6
+     - 412
+   * - playback streamer
+     - 25
+     - 1,616
+     - 1,504
+     - 842
+     - 683
+     - 2.4
+     - 204
+   * - ring register block
+     - 8
+     - 248
+     - 1,005
+     - 132
+     - 100
+     - 2.5
+     - 33
+   * - ``ring_clk`` trunk
+     -
+     - 38
+     -
+     - 42
+     - 17
+     - 2.2
+     - 5
+   * - ring frame port
+     - 8
+     - 130
+     - 253
+     - 62
+     - 47
+     - 2.8
+     - 17
+   * - total
+     - 287
+     - 18,731
+     -
+     - 6,368
+     - 5,078
+     - 3.7
+     -
+
+A gate's span is the half perimeter of its registers' bounding box, as a
+mean over the unit's gates. Against release 1.0 the count moves as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the trees
+     - 1.0
+     - 1.1
+     - Change
+   * - ``clk`` trunk
+     - 1,838
+     - 769
+     - −1,069
+   * - below the lane's 12 gates
+     - 1,682
+     - 1,722
+     - +40
+   * - below the control units' 267 gates on ``clk``
+     -
+     - 3,773
+     - +3,773
+   * - ``ring_clk``, trunk and 8 gates
+     - 44
+     - 104
+     - +60
+   * - total
+     - 3,564
+     - 6,368
+     - +2,804
+
+So the extra buffers lie below the control units' gates. Their 7,786
+registers left the ``clk`` trunk, which lost 1,069 cells, and cost 3,773
+below the gates. Three things make them dearer. Every gate output is a
+clock net of its own, and the builder starts it with a root buffer (a
+``sg13g2_buf_16`` at 275 of the 279 gates). No gate drives a register
+directly, so even a gate of six registers costs a buffer: the pole-state
+file's 48 in-flight count gates hold 49. Next, a leaf takes the sinks of one
+gate only, and a gate's registers lie where their data is. The 38 registers
+of a pole-state entry span 1,038 um, and the 71 of a sample FIFO entry
+2,156 um, against a cluster of 60 um. The control units' leaves hold 2.6
+registers each (7,786 on 3,049) where 1.0's trunk held 6.2 (9,604 on
+1,545), and one leaf per started 8 registers of a gate would give 1,076.
+The groups interleave, though. If a leaf could take the sinks of every gate
+of its unit, the report's estimate at 60 um falls from 2,517 clusters to
+1,039 for these units. Last, the builder adds levels to spread each group, 724 buffers above
+the control units' leaves. ``ring_clk`` grew from 44 cells in 4 levels to
+104 in 8 in the same way, and reaches its registers 0.375 ns later (0.801
+and 1.176 ns at the slow corner).
+
+The arrivals below are at the slow corner with derates, midway between early
+and late, on sign-off r5's extraction for 1.1 and on measurement m1's
+extraction at sign-off's slow capacitance for 1.0. The means match sign-off
+r4 and r5.
+
+.. list-table:: ``clk`` arrival at the slow corner (ns)
+   :header-rows: 1
+
+   * - Point
+     - 1.0
+     - 1.1
+   * - registers, mean
+     - 1.712
+     - 1.975
+   * - free-running registers
+     - 1.708
+     - 1.970
+   * - clock pin of the lane's gates
+     - 0.842
+     - 1.093
+   * - output of the lane's gates
+     - 1.058
+     - 1.318
+   * - registers below the lane's gates
+     - 1.717
+     - 1.981
+   * - clock pin of the control units' gates, by unit
+     -
+     - 1.167 to 1.416
+   * - registers below them, by unit
+     -
+     - 1.944 to 2.001
+   * - depth of a register, mean
+     - 8.58 cells
+     - 8.89 cells
+
+The extra level of the gate alone does not explain the 0.263 ns. The
+builder lifts the control gates to levels 5.4 to 7.0, so a register's mean
+depth grew by only 0.31 cells, about 0.06 ns at 1.0's 0.20 ns a cell. The lane's own gated
+branch is unchanged: its gate takes 0.216 and 0.225 ns and its subtree
+0.659 and 0.663 ns at 1.0 and 1.1. What changed is the trunk above it. The
+lane's gates stand on the same level (5.00 and 5.08) and see ``clk`` 0.251
+ns later, and the level-4 cells see it at 0.882 ns where 1.0's saw it at
+0.683 ns. The builder balances every register to one latency within its
+0.15 ns skew target. From a control gate's clock pin down to its registers,
+the gate (0.22 ns), its root buffer and the levels that spread the group
+take 0.53 to 0.83 ns. We read the later trunk as the builder holding the
+lane and the free-running registers back to meet these branches. The report
+shows where the delay lies, not the builder's reason for it.
+
+A later base layer could change this. The ECO keeps the tree, so nothing
+here is built, and every count in the next table is an estimate. The
+estimates scale the built leaves by the report's cluster estimates, which
+count about 1.2 times fewer clusters than the builder builds on both
+layouts, and add 1.19 buffers per leaf, the ratio of 1.0's trunk and lane
+subtrees. The kit's fanout limit of 8 stays, so no leaf grows past 8 sinks
+with any cell.
+
+.. list-table:: Base-layer changes, buffers and inverters of both trees (estimates)
+   :header-rows: 1
+
+   * - Change
+     - Buffers and inverters
+     - Cost and effect
+   * - none, as built (report t1)
+     - 6,368
+     -
+   * - a gate of at most 8 registers drives them itself, at 60 gates
+     - about 6,280
+     - no change of timing to speak of
+   * - one gate for each register array (pole-state entries and counts,
+       pending stamps, arc queue, sample FIFO, prefetch, breaker timers),
+       so that a leaf takes every entry's bits, estimated with every gate of
+       a unit together
+     - about 4,100
+     - the merged gate opens whenever one entry loads, at most 9.1% of
+       cycles for the pole-state entries on the workload (``make
+       report-power`` on sign-off r5), and the registers need their load
+       multiplexers back
+   * - placement that keeps each gate's registers within its leaves
+     - about 3,800 at best
+     - works against the bit-order placement by data, so the bound is not
+       reached. A gate placed at its registers' centre alone changes no leaf
+   * - a copy of the gate at each leaf cluster, which drives it, with the
+       copies as sinks of the trunk
+     - about 3,100, with about 3,100 gates in place of 275
+     - each copy is 30.8 um\ :sup:`2`, twice a ``sg13g2_buf_4``. The
+       enables fan out to the copies, and ``scan_en`` gains about 2,800
+       pins and about 400 buffers. The gated branch loses its root buffer
+       and subtree, so the mean arrival goes back to about 1.0's 1.71 ns
+   * - cluster diameter of 120 um with ``sg13g2_buf_8`` leaves
+     - about 4,900
+     - leaf wires twice as long
+
+The largest gains in count come from leaves that take every entry of an
+array, by merged gates or by placement, and from gate copies at the leaves.
+Only the copies also take back the 0.26 ns.
+
 Clock gating and scan
 ---------------------
 

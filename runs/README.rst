@@ -231,3 +231,14 @@ routing. Cell area leaves out SRAMs and fill.
      - 0
      - 2.23
      - release run of 1.1, ``SIGNOFF PASS``
+   * - clock-tree t1
+     - 22f8cb2
+     - 1
+     - report on the 1.0 and 1.1 layouts
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock trees by level and by gate subtree, 6,368 cells against 3,564
