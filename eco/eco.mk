@@ -8,7 +8,7 @@ ECO_PATCHES = $(wildcard eco/*.patch)
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
 # Release 1.1's routed DEF, as sign-off r5 signed it off
-ECO_START ?= $(RESULTS)/final.def
+ECO_START ?= build/$(DESIGN)/final.def
 ECO_START_SHA256 = 1018a1ed70670bef1b455c3b141506ad6191d54f594b6481867c9e7b89d5a636
 
 .PHONY: eco-source eco-start eco-synth eco eco-gds eco-signoff
@@ -36,3 +36,71 @@ eco-start: $(ECO_START)
 
 eco-synth: eco-source
 	$(MAKE) RESULTS=$(ECO_RESULTS) RTL_FILES='$(ECO_RTL_FILES)' synth
+
+# The ECO's own rules, left out of the synthesis call above, which runs this Makefile on the ECO's results
+ifneq ($(RESULTS),$(ECO_RESULTS))
+# ECO stage on the start database: the patch from the cones of the patched synthesis, then its script
+ECO_FANOUT = $(SCAN_ENABLE_FANOUT)
+# A full net gives one load to a new buffer of this cell, which then also drives the new pin
+ECO_SPLIT_BUFFER = sg13g2_buf_2
+ECO_LIBERTY = $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)
+export ECO_FANOUT ECO_SPLIT_BUFFER
+
+$(ECO_RESULTS)/eco.sum: eco-synth eco-start FORCE
+	$(call input_sum,$(ECO_START) $(ECO_RESULTS)/1_synth.v flow/eco_patch.py flow/eco1.tcl flow/scan_enable_budget.tcl $(SDC_FUNC) $(ESTIMATE_HOOK) $(ROUTED_REPAIR_HOOK),$(FLOW_SETTINGS) $(ROUTE_SETTINGS) SCAN_TWINS SCAN_ENABLE_BUDGET ECO_FANOUT ECO_SPLIT_BUFFER)
+
+$(ECO_RESULTS)/final.def: $(ECO_RESULTS)/eco.sum
+	python3 flow/eco_patch.py --new $(ECO_RESULTS)/1_synth.v --layout $(basename $(ECO_START)).v --def $(ECO_START) --liberty $(ECO_LIBERTY) \
+	    --twins '$(SCAN_TWINS)' --output $(ECO_RESULTS)/eco_patch.tcl > $(ECO_RESULTS)/eco_patch.log
+	head -1 $(ECO_RESULTS)/eco_patch.log
+	ECO_RESULTS=$(ECO_RESULTS) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl \
+	    $(ROUTE_RUN) -log $(ECO_RESULTS)/eco.log flow/eco1.tcl > /dev/null
+	grep '^eco: \|^scan: ' $(ECO_RESULTS)/eco.log
+
+eco: $(ECO_RESULTS)/final.def
+
+$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def flow/gds.py
+	GDS_DEF=$< GDS_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/gds.py > $(ECO_RESULTS)/9_gds.log 2>&1
+
+eco-gds: $(ECO_RESULTS)/final.gds
+endif
+
+# The project's own checks on the ECO layout, each as on release 1.1's, with the ECO's netlist, layout and patched RTL.
+# Slice sites are placement's of release 1.1, which the ECO keeps.
+ECO_CHECKS = eco-check-floorplan eco-check-route eco-check-slices eco-check-clock eco-scan-check eco-reset-check \
+    eco-equivalence
+.PHONY: eco-checks $(ECO_CHECKS)
+
+eco-checks:
+	status=0; \
+	for check in $(ECO_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "make eco-checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+eco-check-floorplan:
+	CHECK_DEF=$(ECO_RESULTS)/eco_place.def $(MAKE) --no-print-directory check-floorplan
+
+eco-check-route:
+	python3 tests/check_route.py $(ECO_RESULTS) signoff/pending
+
+eco-check-slices:
+	$(MAKE) --no-print-directory check-slices SLICE_DEF=$(ECO_RESULTS)/final.def SLICE_SITES=build/$(DESIGN)/5_place_slices.txt \
+	    LAYOUT_CHECKS=build/layout_checks_eco1
+
+eco-check-clock:
+	$(MAKE) --no-print-directory check-clock-routed RESULTS=$(ECO_RESULTS) LAYOUT_CHECKS=build/layout_checks_eco1
+
+eco-scan-check:
+	SCAN_CHECK_DIR=build/checks/scan_eco1 $(MAKE) --no-print-directory scan-check NETLIST=$(ECO_RESULTS)/final.v \
+	    DEF=$(ECO_RESULTS)/final.def
+
+eco-reset-check:
+	RESET_CHECK_DIR=build/checks/reset_eco1 RESET_CHECK_DESIGN=eco/design.json $(MAKE) --no-print-directory reset-check \
+	    NETLIST=$(ECO_RESULTS)/final.v
+
+# The ECO's netlist against the patched RTL, in one proof
+eco-equivalence:
+	NETLIST=$(ECO_RESULTS)/final.v EQUIVALENCE_PLACED=$(ECO_RESULTS)/final.v EQUIVALENCE_SYNTHESIZED=$(ECO_RESULTS)/1_synth.v \
+	    EQUIVALENCE_STAGES=$(ECO_RESULTS)/synth_stages EQUIVALENCE_DESIGN=eco/design.json EQUIVALENCE_NAME=eco1_final \
+	    $(EQUIVALENCE_RUN)
