@@ -318,3 +318,108 @@ plan's sections on clock gating and on scan enable distribution give them.
      - Hand-off h2b, the check on the release layout's views (4 of 4
        within 5 ps of sign-off r4) and its three planted faults. Hand-off h3,
        4 of 4 within 5 ps of sign-off r5's slacks on the 1.1 layout.
+   * - H3
+     - medium
+     - The shift mode's hand-off constraints were 6,139,432 bytes. The timer
+       wrote each of the four crossing exceptions as a list of all 18,731
+       registers of both clocks, 97% of the file, and every port and SRAM
+       pin got lines of its own, in the timer's order with the reasons apart
+       from their commands.
+     - The hand-off constraints repeat the project's constraints command by
+       command, in their order and under their comments, with each query
+       and value resolved. The shift file is 7,594 bytes and the functional
+       one 7,012.
+     - Hand-off constraints k1: both files read back by the timer as the
+       old ones, ``make check-handoff-constraints`` 8 of 8 with h3's slacks,
+       and its three planted faults.
+   * - C1
+     - low
+     - The 1.1 clock trees hold 6,368 buffers and inverters where 1.0 had
+       3,564, and ``clk`` reaches the registers 0.263 ns later at slow. Each
+       of the control units' 267 gates starts its own subtree, and a leaf
+       takes one gate's registers, which are spread by data, so leaves hold
+       2.6 registers against 6.2 at 1.0.
+     - None in the ECO, which holds the tree. The plan (Clocks and resets)
+       gives the count by level and by gate subtree and estimates what a
+       later base layer could change, down to about 3,100 cells with a copy
+       of the gate at each leaf cluster.
+     - Clock-tree report t1 (``make report-clock-tree``) on the 1.0 and 1.1
+       layouts, matching sign-off r4's and r5's mean arrivals.
+   * - S1
+     - low
+     - The 1.1 scan-enable buffer target of 1,841 lies below the bound of
+       2,719 that the kit's fanout limit of 8 gives for 19,011 pins.
+     - None. The recorded miss of release 1.1 stands with its cause.
+     - Sign-off r5 and closure c1.
+
+ECO 1 review
+------------
+
+ECO 1 zero-fills an empty playback sample, adds the sticky ``PB_EMPTY`` bit
+in ``STATUS`` and reads the revision in ``CONFIG``. The change was reviewed
+against the requirements and the interface specification alone, with cases
+worked through the streamer, the register block and the ring. The fixes are
+in the interface specification (Playback, Empty samples and ``PB_EMPTY``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Finding
+     - Fix
+     - Covered by
+   * - E1
+     - medium
+     - "No word in its step" left open a pole whose only words had a bad
+       index or came on the wrong lane, a pole whose sample was dropped at
+       a full queue, and a ring write into a playback buffer, so a test
+       had no single expected value.
+     - A pole is empty when no merge write of the step stored a sample of
+       it, whatever the cause. A ring write changes only the memory word and
+       never makes a pole empty or stored.
+     - Bench record e1, run ``playback_empty``.
+   * - E2
+     - medium
+     - At a core reset the specification did not give the edge at which
+       ``amp_pb_valid`` falls, so a sample offered in the reset's second
+       edge could be taken at the port and never recorded, against the rule
+       that a sample stays until taken.
+     - ``amp_pb_valid`` is low from the second edge after ``rst_n`` falls,
+       as in release 1.1. A sample taken at that edge records nothing, and
+       a sample still offered is withdrawn.
+     - Bench record e1 and the reset runs, unchanged from release 1.1.
+   * - E3
+     - medium
+     - The specification said software tells an empty sample by
+       ``PB_EMPTY``. A stored sample of V = +0 is also all zeros, and the bit
+       records neither the pole nor the step, so software only learns that
+       some sample since the last clear was empty.
+     - The specification says so plainly. Finding the pole would need a
+       further register, which ECO 1 does not add.
+     - Bench record e1, run ``playback_empty`` (an all-zero stored sample
+       leaves ``PB_EMPTY`` clear).
+   * - E4
+     - low
+     - The general rule sets status bits one cycle after their event, while
+       ``PB_EMPTY`` is set at the second edge after the take, and a clearing
+       write's edge is not visible at the ports, so a set and a clear within
+       the ring handshake had no stated outcome at the ports.
+     - The register is set at edge t + 2, a clear applied at or before that
+       edge leaves it set, and at the ports the order within the handshake
+       is free.
+     - Bench record e1 (a clear in the cycle of a set).
+   * - E5
+     - low
+     - Bits above the listed fields of ``STATUS``, ``CONFIG`` and
+       ``PB_SELECT_HIGH`` had no stated value, and software that reads all
+       of ``CONFIG`` as the lane count reads 257 on revision 1.
+     - Unlisted bits read 0 and ignore writes in both revisions. The lane
+       count is ``CONFIG`` bits 1:0.
+     - Bench record e1 (the ``CONFIG`` read).
+
+The review also noted that a stored sample can itself be the quiet NaN where
+the arithmetic gives one, for example u = i * r of a closed pole with
+R = +0. That is the arithmetic's outcome and not an empty sample, and ECO 1
+leaves it as release 1.1 gives it.
