@@ -70,7 +70,8 @@
       "+test=step_edges",
       "+test=extinct",
       "+test=inflight",
-      "+test=sequencer"
+      "+test=sequencer",
+      "+test=playback_empty"
     ]
   },
   "spec": "doc/plan.rst",
