@@ -231,3 +231,14 @@ routing. Cell area leaves out SRAMs and fill.
      - 0
      - 2.23
      - release run of 1.1, ``SIGNOFF PASS``
+   * - e1
+     - 9fbb7e4
+     - 1
+     - ECO 1 RTL, bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ECO 1 bench, 12 of 12 runs on the patched RTL, its new run failing on release 1.1's RTL
