@@ -242,3 +242,14 @@ routing. Cell area leaves out SRAMs and fill.
      -
      -
      - clock trees by level and by gate subtree, 6,368 cells against 3,564
+   * - e1
+     - 9fbb7e4
+     - 1
+     - ECO 1 RTL, bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ECO 1 bench, 12 of 12 runs on the patched RTL, its new run failing on release 1.1's RTL
