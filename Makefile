@@ -338,10 +338,11 @@ check-floorplan:
 	openroad -no_init -no_splash -threads $(THREADS) -exit tests/check_floorplan.tcl
 
 # Checks that CI runs, in this order: the function on the RTL, then the flow at full size through detailed routing and
-# the checks on its results. equivalence-release needs release 1.0's commit in the checkout's history, which a shallow
+# the checks on its results, then ECO 1 on that layout through its detailed route, its netlist's equivalence with the
+# patched RTL and its bench. equivalence-release needs release 1.0's commit in the checkout's history, which a shallow
 # clone lacks, so only make signoff runs it.
 ci: model-test fpu-check reference-check bench final check-route check-floorplan check-slices early equivalence \
-    scan-check reset-check
+    scan-check reset-check eco eco-check-route eco-equivalence eco-bench
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -358,17 +359,27 @@ bench:
 early: $(RESULTS)/5_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/5_place.def --out build/signoff/early
 
-# The whole sign-off: the flow from a clean checkout to GDS, the command, and the project's own checks. Every part
-# runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv,
-# for a layout that moves them.
+# The whole sign-off: release 1.1's flow from a clean checkout to GDS, ECO 1 on it, the command on both layouts side by
+# side, and the project's own checks on each. Every part runs, and the target fails if any of them failed.
+# SIGNOFF_ARGS and ECO_SIGNOFF_ARGS (--record writes the run's figures to runs/signoff.csv, for a layout that moves
+# them) go to each configuration's run. The two runs share the machine at SIGNOFF_THREADS each.
 SIGNOFF_ARGS =
+ECO_SIGNOFF_ARGS =
+SIGNOFF_THREADS = 7
 signoff:
-	rm -rf $(RESULTS)
+	rm -rf $(RESULTS) $(ECO_RESULTS)
 	$(MAKE) gds power-sources
+	$(MAKE) eco eco-gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) \
+	    > build/signoff_$(DESIGN).log 2>&1 & release=$$!; \
+	signoff run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_ARGS) --out build/signoff/$(ECO_DESIGN) \
+	    > build/signoff_$(ECO_DESIGN).log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	grep -h '^SIGNOFF\|^FAIL\|^figures' build/signoff_$(DESIGN).log build/signoff_$(ECO_DESIGN).log; \
 	for check in check-floorplan check-route check-slices check-clock scan-check reset-check equivalence \
-	    equivalence-release; do \
+	    equivalence-release eco-checks; do \
 	    $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -104,3 +104,7 @@ eco-equivalence:
 	NETLIST=$(ECO_RESULTS)/final.v EQUIVALENCE_PLACED=$(ECO_RESULTS)/final.v EQUIVALENCE_SYNTHESIZED=$(ECO_RESULTS)/1_synth.v \
 	    EQUIVALENCE_STAGES=$(ECO_RESULTS)/synth_stages EQUIVALENCE_DESIGN=eco/design.json EQUIVALENCE_NAME=eco1_final \
 	    $(EQUIVALENCE_RUN)
+
+# The ECO configuration's lock, design and bench, as CI runs them
+eco-bench: eco-source
+	signoff run signoff/$(ECO_DESIGN).toml --only lock,design,bench --out build/signoff/$(ECO_DESIGN)_bench

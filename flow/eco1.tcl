@@ -483,6 +483,16 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $removed] start cells removed, $count cells added apart from fill"
+set file [open $results/eco_changes.txt w]
+foreach name $removed {
+    puts $file "removed $name"
+}
+foreach inst $new_cells {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        puts $file "added flop [$inst getName]"
+    }
+}
+close $file
 
 # Views and the database
 write_db $results/eco.odb

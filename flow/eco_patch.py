@@ -318,6 +318,15 @@ def main():
             if layout_net is None or new_values.value(net) != layout_values.value(layout_net) or reaches_added(net):
                 changed.append((name, pin))
 
+    # A new register's output keeps the patched netlist's name, unless the layout has a net of that name
+    layout_nets = set(layout.driver) | set(layout.ports)
+    for pins in layout.pins.values():
+        layout_nets.update(pins.values())
+
+    def output_net(name):
+        net = new.pins[name]["Q"]
+        return net if net not in layout_nets else f"{net}_{arguments.prefix}"
+
     # Cone copy: a net of the new netlist becomes a layout net of the same value, a register or macro pin of the same
     # name, or a copy of its gate
     mapped = {}
@@ -340,7 +349,7 @@ def main():
         if key is not None and key.startswith("cell "):
             name, pin = new.driver[net]
             if name in added:
-                mapped[net] = f"new {{{name}/{pin}}}"
+                mapped[net] = f"new {{{output_net(name)}}}"
             elif name in layout.pins and pin in layout.pins[name]:
                 mapped[net] = f"net {{{layout.pins[name][pin]}}}"
             else:
@@ -376,7 +385,7 @@ def main():
         connections = []
         for pin, net in sorted(new.pins[name].items()):
             if pin == "Q":
-                connections.append((pin, f"new {{{name}/Q}}"))
+                connections.append((pin, f"new {{{output_net(name)}}}"))
             elif pin == "CLK":
                 key = new_values.leaf_key(net)
                 if key == f"port {net}":

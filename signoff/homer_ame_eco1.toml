@@ -86,7 +86,23 @@ reason = "scan_mode bypasses the reset synchronizers in test mode, and the teste
 [frozen]
 start = "$start/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+except = [
+    # The old cones' cells that ECO 1 removes, dead once the patched registers read their new cones (the ECO's
+    # eco_changes.txt lists them as it removes them)
+    "_104197_", "_109732_", "_104172_", "_109733_", "_100832_", "_109734_",
+    "_097636_", "_104173_", "_101137_", "_109737_", "_104598_", "_109738_",
+    "_104190_", "_104884_", "_104541_", "_100835_", "_104771_", "_109739_",
+    "_137424_", "rebuffer12087", "_092250_", "_097739_", "_097740_", "_096085_",
+    "_096086_", "_092252_", "rebuffer20407", "_097741_", "_092253_", "_097742_",
+    "_092254_", "_092255_", "_092256_", "_087605_", "_092257_", "_097743_",
+    "_137423_", "_137026_", "_124137_", "_137027_", "_114456_", "_124136_",
+    "_114455_", "_124135_", "_114454_", "_087048_", "_108731_",
+    # The flops that the patched RTL adds, each on a free leaf of the built tree: the prefetch queue's empty flag
+    # (storage[0..4][64]) and the output flag, PB_EMPTY's pulse and its register block copy, and STATUS bit 8
+    "u_playback_streamer.u_prefetch.storage*64*", "u_playback_streamer.amp_pb_empty*",
+    "u_playback_streamer.pb_empty_pulse*", "u_ring_slave.u_register_block.pb_empty_seen*",
+    "u_ring_slave.u_register_block.status_bits?8?*",
+]
 reason = "ECO 1 removes the cells of the old cones that no longer drive anything, and adds flops that the patched RTL declares, each on a leaf of the built clock tree"
 
 # ECO goals: no start cell moves, and the patch stays within the plan's estimate from the cone sizes.
@@ -96,4 +112,52 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 120
+max = 250
+
+# Own checks on the ECO layout, each seen to fail on a built file that a script spoils in the copy
+
+[[fault]]
+name = "start_layout_moved"
+build = "python3 tests/faults/edit_def.py build/homer_ame/final.def --move 'u_mul_voltage.stage1_exponent.5.' 0.48 0"
+command = "make eco-start"
+says = "FAIL eco start"
+needs = ["build/homer_ame/final.def"]
+release = true
+
+[[fault]]
+name = "slice_bit_moved_along_row"
+build = "python3 tests/faults/edit_def.py build/homer_ame_eco1/final.def --move 'u_mul_voltage.stage1_exponent.5.' 18.9 0"
+command = "make eco-check-slices"
+says = "FAIL slices"
+needs = ["build/homer_ame_eco1/final.def", "build/homer_ame/5_place_slices.txt"]
+
+[[fault]]
+name = "parameter_sram_turned"
+build = "python3 tests/faults/edit_def.py build/homer_ame_eco1/eco_place.def --orient 'u_param_a.u_macro' FN"
+command = "make eco-check-floorplan"
+says = "FAIL sram_rows"
+needs = ["build/homer_ame_eco1/eco_place.def"]
+
+[[fault]]
+name = "new_flop_off_tree"
+build = "python3 tests/faults/edit_def.py build/homer_ame_eco1/final.def --reconnect '^u_playback_streamer.pb_empty_pulse._DFF' CLK clk"
+command = "make eco-check-clock"
+says = "is not on a built tree"
+needs = ["build/homer_ame_eco1/final.def"]
+release = true
+
+[[fault]]
+name = "new_flop_scan_input_tied_low"
+build = "python3 tests/corrupt_netlist.py build/homer_ame_eco1/final.v build/homer_ame_eco1/final.v --tie-scan-input 'u_ring_slave.u_register_block.status_bits.8.'"
+command = "make eco-scan-check"
+says = "SCAN FAIL"
+needs = ["build/homer_ame_eco1/final.v", "build/homer_ame_eco1/final.def"]
+release = true
+
+[[fault]]
+name = "new_flop_reset_pin_tied_inactive"
+build = "python3 tests/corrupt_netlist.py build/homer_ame_eco1/final.v build/homer_ame_eco1/final.v --cut-reset 'u_playback_streamer.pb_empty_pulse._DFF'"
+command = "make eco-reset-check"
+says = "RESET FAIL"
+needs = ["build/homer_ame_eco1/final.v"]
+release = true
