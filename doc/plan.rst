@@ -768,3 +768,101 @@ checks every output bit for bit. Its workload run sends full-rate steps and
 measures the worst latency and the step time. Sign-off runs the testbench on
 the RTL and the netlists, with coverage and mutants, and the project's own
 scripts cover scan shift, the four-state reset check and the slice check.
+
+ECO 1
+-----
+
+ECO 1 changes the released 1.1 layout in place. The RTL, constraints, bench
+and flow scripts of release 1.1 stay as they are, so ``make`` still rebuilds
+its routed database, and the change comes as patches in ``eco/`` that
+``make eco-source`` applies to a copy. The interface specification gives the
+change by revision (Playback, Empty samples and ``PB_EMPTY``).
+
+Where the change sits
+~~~~~~~~~~~~~~~~~~~~~
+
+In the playback streamer the fill constant moves from the quiet NaN to zero
+where the landing register's sample enters the prefetch queue. The queue is
+one bit wider, so each entry carries its empty flag, and a flag register
+``amp_pb_empty`` loads beside ``amp_pb_data``. The register ``pb_empty_pulse``
+is set for one cycle by a take of a flagged sample. The register block
+registers it again where it arrives (``pb_empty_seen``), like the other
+status pulses, and sets ``STATUS`` bit 8 from it. ``CONFIG`` returns the
+revision in bits 15:8. So the take at edge t sets the pulse register at t,
+the copy at t + 1 and the status bit at t + 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers changed
+     - Registers added
+   * - playback streamer
+     - prefetch entries, data bits 22 to 30 and 54 to 62 (90 flops), whose
+       fill bit changes
+     - ``u_prefetch.storage[0..4][64]``, ``amp_pb_empty``,
+       ``pb_empty_pulse``
+   * - register block
+     - ``response_data[8]``, the ring read data bit that carries both
+       ``STATUS`` bit 8 and the revision's low bit
+     - ``pb_empty_seen``, ``status_bits[8]``
+
+Nothing else may differ. The scope equivalence run of release 1.1's RTL
+against the patched netlist lists the points that differ, and the ECO's
+own patch finds the same set (runs, ECO e1).
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the frozen synthesis script and
+settings. ``flow/eco_patch.py`` then compares every register of that netlist
+with the start layout's netlist. A register is changed where its data or
+reset input computes another function over 2,048 random draws of the
+registers, ports and macro outputs, with ``scan_en`` held low, or where it
+reads a new register. For each changed or new register the script copies its
+fan-in cone gate by gate, down to register, macro and port nets, which it
+takes from the start layout by name. The copy therefore computes exactly the
+patched netlist's function, and the equivalence check proves it.
+
+``flow/eco1.tcl`` applies the patch to release 1.1's routed DEF, whose
+SHA-256 must be that of sign-off r5. It removes the fill, adds the cells,
+rewires the changed registers and sweeps every cell that no longer drives
+anything, with its antenna diodes. New cells stand at the mean place of
+their neighbours, where a start cell that feeds them counts four times, so
+that a new gate drives the long wire and the start's paths see a short
+branch. A new load on a start net goes to the nearest net of that signal,
+through buffers, with a free load under the kit's fanout limit of 8, and
+where every one is full the nearest load moves behind a new buffer. Each new
+flop takes a free leaf of its own clock's built tree, the scan enable from a
+free leaf of its tree, and a place in the scan chain just ahead of a start
+flop on the same clock leaf, so the new link sees no skew in shift. With
+every start cell locked, the new cells are legalized, the changed nets lose
+their wires and are routed again, antennas are repaired, fill goes back in,
+and the flow's repair on extracted wires runs with the flow's margins on the
+ECO's own cells and nets only.
+
+Estimate
+~~~~~~~~
+
+The cone sizes give the cells that the ECO adds. The patched netlist maps
+each changed fill bit to a two-gate select (36 gates), the empty flag's
+five-way read select and its load select to about 10, the pulse and the
+status bit's set and clear to about 10, and the read data bit 8 to a copy of
+its select over the block's own registers and the units' read data, about 70
+gates, since it is copied down to the registers. With 9 flops, a tie cell
+for each new flop without a reset and each constant input (about 10), a few
+split buffers and the repair's buffers on about 300 changed nets (up to one
+in five), the estimate is 250 cells at most. The configuration
+``homer_ame_eco1`` holds ``cells_added`` to that and ``cells_moved`` to 0.
+
+Masks
+~~~~~
+
+The 1.1 base carries no spare cells, so the new gates and flops need new
+diffusion, poly and contacts, and every mask from Activ up to Metal5 changes.
+TopMetal1 and TopMetal2 do not. A metal-only ECO would need spare cells
+placed in the base, tied off and spread over the block, with enough flops
+and gates of the kinds that the patch uses near the streamer and the
+register block. The change would then be made by rewiring those spares in
+Metal1 to Metal5, and the clock leaves and scan links would need the same
+care as here.

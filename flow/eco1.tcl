@@ -162,16 +162,21 @@ set new_cells {}
 set connections {}
 set touched [dict create]
 
+# New names escape their brackets as the start's names do, so that no writer reads them as bus bits
+proc escaped {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 proc new_net {name} {
-    set net [$::block findNet $name]
+    set net [$::block findNet [escaped $name]]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
+        set net [odb::dbNet_create $::block [escaped $name]]
     }
     return $net
 }
 
 proc eco_instance {name master pins} {
-    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] [escaped $name]]
     lappend ::new_cells $inst
     foreach {pin reference} $pins {
         lappend ::connections $inst $pin $reference

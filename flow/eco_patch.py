@@ -231,6 +231,10 @@ def main():
     parser.add_argument("--twins", required=True, help="plain flop and scan twin pairs")
     parser.add_argument("--held", default="scan_en", help="inputs held low, as the equivalence check holds them")
     parser.add_argument("--width", type=int, default=2048, help="random draws per net")
+    parser.add_argument("--reuse", choices=["leaves", "function"], default="leaves",
+                        help="what a cone may read from the start layout: register, macro and port nets alone, so that "
+                        "the copy computes exactly the patched netlist's function, or also gates of the same function "
+                        "over the draws, which can differ where the draws never reach")
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
@@ -357,7 +361,7 @@ def main():
             return mapped[net]
         if key is not None:
             sys.exit(f"{net}: {key}")
-        reuse = nearest_known(value, anchor) if telling(value) else None
+        reuse = nearest_known(value, anchor) if arguments.reuse == "function" and telling(value) else None
         if reuse is not None:
             mapped[net] = f"net {{{reuse}}}"
             return mapped[net]

@@ -101,7 +101,7 @@ except = [
     # (storage[0..4][64]) and the output flag, PB_EMPTY's pulse and its register block copy, and STATUS bit 8
     "u_playback_streamer.u_prefetch.storage*64*", "u_playback_streamer.amp_pb_empty*",
     "u_playback_streamer.pb_empty_pulse*", "u_ring_slave.u_register_block.pb_empty_seen*",
-    "u_ring_slave.u_register_block.status_bits?8?*",
+    "u_ring_slave.u_register_block.status_bits*8*",
 ]
 reason = "ECO 1 removes the cells of the old cones that no longer drive anything, and adds flops that the patched RTL declares, each on a leaf of the built clock tree"
 
