@@ -47,11 +47,12 @@ ECO_LIBERTY = $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)
 export ECO_FANOUT ECO_SPLIT_BUFFER
 
 $(ECO_RESULTS)/eco.sum: eco-synth eco-start FORCE
-	$(call input_sum,$(ECO_START) $(ECO_RESULTS)/1_synth.v flow/eco_patch.py flow/eco1.tcl flow/scan_enable_budget.tcl $(SDC_FUNC) $(ESTIMATE_HOOK) $(ROUTED_REPAIR_HOOK),$(FLOW_SETTINGS) $(ROUTE_SETTINGS) SCAN_TWINS SCAN_ENABLE_BUDGET ECO_FANOUT ECO_SPLIT_BUFFER)
+	$(call input_sum,$(ECO_START) $(dir $(ECO_START))1_synth.v $(ECO_RESULTS)/1_synth.v flow/eco_patch.py flow/eco1.tcl flow/scan_enable_budget.tcl $(SDC_FUNC) $(ESTIMATE_HOOK) $(ROUTED_REPAIR_HOOK),$(FLOW_SETTINGS) $(ROUTE_SETTINGS) SCAN_TWINS SCAN_ENABLE_BUDGET ECO_FANOUT ECO_SPLIT_BUFFER)
 
 $(ECO_RESULTS)/final.def: $(ECO_RESULTS)/eco.sum
 	python3 flow/eco_patch.py --new $(ECO_RESULTS)/1_synth.v --layout $(basename $(ECO_START)).v --def $(ECO_START) --liberty $(ECO_LIBERTY) \
-	    --twins '$(SCAN_TWINS)' --output $(ECO_RESULTS)/eco_patch.tcl > $(ECO_RESULTS)/eco_patch.log
+	    --twins '$(SCAN_TWINS)' --output $(ECO_RESULTS)/eco_patch.tcl \
+	    --old $(dir $(ECO_START))1_synth.v --patched-netlist $(ECO_RESULTS)/eco_synth.v > $(ECO_RESULTS)/eco_patch.log
 	head -1 $(ECO_RESULTS)/eco_patch.log
 	ECO_RESULTS=$(ECO_RESULTS) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl \
 	    $(ROUTE_RUN) -log $(ECO_RESULTS)/eco.log flow/eco1.tcl > /dev/null
@@ -99,8 +100,12 @@ eco-reset-check:
 	RESET_CHECK_DIR=build/checks/reset_eco1 RESET_CHECK_DESIGN=eco/design.json $(MAKE) --no-print-directory reset-check \
 	    NETLIST=$(ECO_RESULTS)/final.v
 
-# The ECO's netlist against the patched RTL, in one proof
+# The patched synthesized netlist, which sign-off compares the layout with, and then the ECO's netlist, each against
+# the patched RTL in one proof
 eco-equivalence:
+	NETLIST=$(ECO_RESULTS)/eco_synth.v EQUIVALENCE_SYNTHESIZED=$(ECO_RESULTS)/eco_synth.v \
+	    EQUIVALENCE_STAGES=build/$(DESIGN)/synth_stages EQUIVALENCE_DESIGN=eco/design.json EQUIVALENCE_NAME=eco1_synth \
+	    $(EQUIVALENCE_RUN)
 	NETLIST=$(ECO_RESULTS)/final.v EQUIVALENCE_PLACED=$(ECO_RESULTS)/final.v EQUIVALENCE_SYNTHESIZED=$(ECO_RESULTS)/1_synth.v \
 	    EQUIVALENCE_STAGES=$(ECO_RESULTS)/synth_stages EQUIVALENCE_DESIGN=eco/design.json EQUIVALENCE_NAME=eco1_final \
 	    $(EQUIVALENCE_RUN)

@@ -220,6 +220,95 @@ class Signatures:
         return self.values[net]
 
 
+def write_patched(arguments, old, library, register_lines, cells, rewires, new, old_names):
+    """The start's synthesized netlist with the same cones, for sign-off's netlist comparison."""
+    ties = []
+
+    def old_net(reference, owner):
+        kind, name = reference.split(" ", 1)
+        name = name.strip("{}")
+        if kind == "new":
+            return name
+        if kind == "tie":
+            tie = f"{arguments.prefix}_synth_tie_{len(ties) + 1}"
+            ties.append((tie, f"sg13g2_{name}", f"{tie}_net", "L_HI" if name == "tiehi" else "L_LO"))
+            return f"{tie}_net"
+        if name in old.ports:
+            return name
+        if name in old_names:
+            cell, pin = old_names[name]
+            return old.pins[cell][pin]
+        sys.exit(f"{owner}: no net of the synthesized start netlist for {reference}")
+
+    pins = {name: dict(connections) for name, connections in old.pins.items()}
+    masters = dict(old.masters)
+    for name, master, connections in register_lines:
+        masters[name] = new.masters[name]
+        pins[name] = {pin: old_net(reference, name) for pin, reference in connections}
+    for name, master, connections in cells:
+        masters[name] = master
+        pins[name] = {pin: old_net(reference, name) for pin, reference in connections}
+    for name, pin, reference in rewires:
+        pins[name][pin] = old_net(reference, name)
+    for tie, master, net, pin in ties:
+        masters[tie] = master
+        pins[tie] = {pin: net}
+
+    # Dead logic, back from the rewired register inputs
+    while True:
+        loads = collections.Counter()
+        for name, connections in pins.items():
+            for pin, net in connections.items():
+                if not library.is_output(masters[name], pin):
+                    loads[net] += 1
+        dead = [name for name, master in masters.items() if library.kinds[master] == "logic"
+                and all(loads[net] == 0 and old.ports.get(net) != "output"
+                        for pin, net in pins[name].items() if library.is_output(master, pin))]
+        if not dead:
+            break
+        for name in dead:
+            del masters[name]
+            del pins[name]
+
+    text = open(arguments.old).read()
+    header = text[:text.index(";", text.index("module")) + 1]
+    declarations = [line for line in text.splitlines() if re.match(r"\s*(input|output|wire)\b", line)]
+    known = set(old.ports)
+    for connections in old.pins.values():
+        known.update(connections.values())
+    nets = set()
+    for connections in pins.values():
+        nets.update(connections.values())
+    # A bit of a declared vector is written as a bit select, every other name that needs it escaped
+    vectors = set(re.findall(r"^\s*(?:input|output|wire)\s+\[\d+:\d+\]\s+(\w+)\s*;", text, re.M))
+
+    def verilog_name(net):
+        match = re.fullmatch(r"(\w+)\[\d+\]", net)
+        if (match and match.group(1) in vectors) or re.fullmatch(r"[A-Za-z_]\w*", net):
+            return net
+        return f"\\{net} "
+
+    with open(arguments.patched_netlist, "w") as out:
+        out.write(f"/* {arguments.old} with the cones of {arguments.new}, written by flow/eco_patch.py */\n")
+        out.write(header[header.index("module"):] + "\n")
+        out.write("\n".join(declarations) + "\n")
+        for net in sorted(nets - known):
+            out.write(f"  wire {verilog_name(net)};\n")
+        for name in sorted(masters):
+            body = ", ".join(f".{pin}({verilog_name(net)})" for pin, net in sorted(pins[name].items())
+                             if "[" not in pin)
+            buses = collections.defaultdict(dict)
+            for pin, net in pins[name].items():
+                match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+                if match:
+                    buses[match.group(1)][int(match.group(2))] = net
+            for bus, bits in sorted(buses.items()):
+                joined = ", ".join(verilog_name(bits[index]) for index in sorted(bits, reverse=True))
+                body += f", .{bus}({{ {joined} }})"
+            out.write(f"  {masters[name]} {verilog_name(name)} ({body.lstrip(', ')});\n")
+        out.write("endmodule\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
@@ -235,6 +324,8 @@ def main():
                         help="what a cone may read from the start layout: register, macro and port nets alone, so that "
                         "the copy computes exactly the patched netlist's function, or also gates of the same function "
                         "over the draws, which can differ where the draws never reach")
+    parser.add_argument("--old", help="synthesized netlist of the start layout's RTL")
+    parser.add_argument("--patched-netlist", help="where to write that netlist with the same cones")
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
@@ -335,6 +426,7 @@ def main():
     # name, or a copy of its gate
     mapped = {}
     cells = []
+    old_names = {}
 
     def reference(net, anchor):
         if net in mapped:
@@ -356,6 +448,7 @@ def main():
                 mapped[net] = f"new {{{output_net(name)}}}"
             elif name in layout.pins and pin in layout.pins[name]:
                 mapped[net] = f"net {{{layout.pins[name][pin]}}}"
+                old_names[layout.pins[name][pin]] = (name, pin)
             else:
                 sys.exit(f"{net}: its driver {name} is not in the layout")
             return mapped[net]
@@ -397,6 +490,7 @@ def main():
                 else:
                     gate, gate_pin = new.driver[net]
                     connections.append((pin, f"clock {{{layout.pins[gate][gate_pin]}}}"))
+                    old_names[layout.pins[gate][gate_pin]] = (gate, gate_pin)
             else:
                 connections.append((pin, reference(net, anchor_of(name))))
         register_lines.append((name, twins.get(new.masters[name], new.masters[name]), connections))
@@ -413,6 +507,11 @@ def main():
             out.write(f"eco_cell {cell} {master} {{{pins}}}\n")
         for name, pin, ref in rewires:
             out.write(f"eco_connect {{{name}}} {pin} {{{ref}}}\n")
+    if arguments.patched_netlist:
+        if arguments.reuse != "leaves":
+            sys.exit("a patched netlist needs cones copied down to registers, macros and ports")
+        old = Netlist(arguments.old, library)
+        write_patched(arguments, old, library, register_lines, cells, rewires, new, old_names)
     print(f"registers added {len(added)}, register inputs changed {len(changed)}, gates {len(cells)}")
     for name in added:
         print(f"added {name}")

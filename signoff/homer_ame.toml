@@ -5,6 +5,11 @@ design = "design.json"
 # mode bounds every path between them by set_max_delay, so there they stay unrelated.
 related_clocks = [["clk", "ring_clk"]]
 
+# Time-outs at five times the tool's own. The first extra DRC deck runs flat on one thread and took 5,454 s in
+# sign-off r5, 6,461 s in t1 and 12,303 s in r4, a spread of 2.3 times, and the default patience of 3 cut it off at
+# 180 minutes on a like host. Five gives 300 minutes, 1.5 times the slowest run seen (DRC run time d1).
+patience = 5
+
 # The flow's results; a run on a kept copy of them gives -D results=FOLDER.
 [vars]
 results = "build/homer_ame"

@@ -5,6 +5,11 @@ design = "eco/design.json"
 # mode bounds every path between them by set_max_delay, so there they stay unrelated.
 related_clocks = [["clk", "ring_clk"]]
 
+# Time-outs at five times the tool's own. The first extra DRC deck runs flat on one thread and took 5,454 s in
+# sign-off r5, 6,461 s in t1 and 12,303 s in r4, a spread of 2.3 times, and the default patience of 3 cut it off at
+# 180 minutes on a like host. Five gives 300 minutes, 1.5 times the slowest run seen (DRC run time d1).
+patience = 5
+
 # The ECO's results and its start, release 1.1's routed layout as the frozen flow rebuilds it; a run on kept copies
 # gives -D results=FOLDER -D start=FOLDER.
 [vars]
@@ -12,7 +17,7 @@ results = "build/homer_ame_eco1"
 start = "build/homer_ame"
 
 [files]
-synth = "$results/1_synth.v"
+synth = "$results/eco_synth.v"
 def = "$results/final.def"
 gds = "$results/final.gds"
 
