@@ -24,6 +24,40 @@ through a tree of five levels in place of 1.0's chain, which leaves the
 tester's shift budget most of its 20 ns (see Scan). The pins, outline, grid
 and SRAMs do not change.
 
+Release 1.2 (ECO 1)
+-------------------
+
+Release 1.2 is release 1.1's layout with ECO 1, which changes three things
+that the chip's software sees. Pins, outline, grid, SRAMs and the clock tree
+stay as they are, and every other outcome at the ports and registers is
+release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 (revision 0)
+     - Release 1.2 (revision 1)
+   * - empty playback sample on ``amp_pb_data``
+     - {0x7FC00000, 0x7FC00000}
+     - {0x00000000, 0x00000000}
+   * - ``STATUS`` (0x0002) bit 8
+     - reads 0
+     - ``PB_EMPTY``, sticky, write 1 to clear
+   * - ``CONFIG`` (0x0001)
+     - 0x00000001
+     - 0x00000101, bits 15:8 the revision
+
+Software tells the two releases apart by one read of ``CONFIG`` bits 15:8,
+and takes the lane count from bits 1:0 alone. ``PB_EMPTY`` says that at
+least one empty sample was taken since it was last cleared. It names neither
+the pole nor the step, and a sample stored as all zeros (a pole at V = +0)
+looks the same on the stream, so software that needs to know which pole was
+empty must check the solver's words itself. A clear written in the ring
+handshake of a take may leave the bit either way. The interface
+specification gives the exact edges (Playback, Empty samples and
+``PB_EMPTY``).
+
 Outline and neighbours
 ----------------------
 

@@ -26,7 +26,8 @@ eco-source:
 	rm -rf $(ECO_SOURCE).new
 
 # The start database must be the one that release 1.1 signed off
-eco-start: $(ECO_START)
+eco-start:
+	@test -f $(ECO_START) || { echo "FAIL eco start: no $(ECO_START)"; exit 1; }
 	@sum=$$(sha256sum $(ECO_START) | cut -d' ' -f1); \
 	    if [ "$$sum" != "$(ECO_START_SHA256)" ]; then \
 	        echo "FAIL eco start: $(ECO_START) has SHA-256 $$sum, release 1.1's routed DEF has $(ECO_START_SHA256)"; \
@@ -46,7 +47,7 @@ ECO_SPLIT_BUFFER = sg13g2_buf_2
 ECO_LIBERTY = $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)
 export ECO_FANOUT ECO_SPLIT_BUFFER
 
-$(ECO_RESULTS)/eco.sum: eco-synth eco-start FORCE
+$(ECO_RESULTS)/eco.sum: $(ECO_START) eco-synth eco-start FORCE
 	$(call input_sum,$(ECO_START) $(dir $(ECO_START))1_synth.v $(ECO_RESULTS)/1_synth.v flow/eco_patch.py flow/eco1.tcl flow/scan_enable_budget.tcl $(SDC_FUNC) $(ESTIMATE_HOOK) $(ROUTED_REPAIR_HOOK),$(FLOW_SETTINGS) $(ROUTE_SETTINGS) SCAN_TWINS SCAN_ENABLE_BUDGET ECO_FANOUT ECO_SPLIT_BUFFER)
 
 $(ECO_RESULTS)/final.def: $(ECO_RESULTS)/eco.sum
