@@ -11,7 +11,7 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 ECO_START ?= build/$(DESIGN)/final.def
 ECO_START_SHA256 = 1018a1ed70670bef1b455c3b141506ad6191d54f594b6481867c9e7b89d5a636
 
-.PHONY: eco-source eco-start eco-synth eco eco-gds eco-signoff
+.PHONY: eco-source eco-start eco-synth eco eco-gds eco-masks eco-bench
 
 # Patched copy of the RTL, bench and model. Files are replaced only where their content changes.
 eco-source:
@@ -114,3 +114,7 @@ eco-equivalence:
 # The ECO configuration's lock, design and bench, as CI runs them
 eco-bench: eco-source
 	signoff run signoff/$(ECO_DESIGN).toml --only lock,design,bench --out build/signoff/$(ECO_DESIGN)_bench
+
+# Layers of release 1.1's GDS that the ECO changes, from its cells and its top-level shapes
+eco-masks: $(ECO_RESULTS)/final.gds
+	$(PYTHON_EXE) flow/mask_changes.py build/$(DESIGN)/final.gds $(ECO_RESULTS)/final.gds
