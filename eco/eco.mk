@@ -118,3 +118,25 @@ eco-bench: eco-source
 # Layers of release 1.1's GDS that the ECO changes, from its cells and its top-level shapes
 eco-masks: $(ECO_RESULTS)/final.gds
 	$(PYTHON_EXE) flow/mask_changes.py build/$(DESIGN)/final.gds $(ECO_RESULTS)/final.gds
+
+# Hand-off views of the ECO layout, built and checked as release 1.1's are. The GDS is taken as built (-o), so that
+# the flow's rules for a results folder do not look for the ECO's own earlier stages. ECO_SIGNOFF_SLACKS gives the
+# ECO sign-off run's worst slacks, in the order func slow, shift slow, func fast, shift fast.
+ECO_HANDOFF_DIR = build/handoff_eco1
+ECO_SIGNOFF_SLACKS ?=
+ECO_HANDOFF_SETTINGS = RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+    $(if $(ECO_SIGNOFF_SLACKS),CONSTRAINTS_SIGNOFF_func_slow=$(word 1,$(ECO_SIGNOFF_SLACKS)) \
+    CONSTRAINTS_SIGNOFF_shift_slow=$(word 2,$(ECO_SIGNOFF_SLACKS)) CONSTRAINTS_SIGNOFF_func_fast=$(word 3,$(ECO_SIGNOFF_SLACKS)) \
+    CONSTRAINTS_SIGNOFF_shift_fast=$(word 4,$(ECO_SIGNOFF_SLACKS)))
+.PHONY: eco-handoff eco-handoff-checks
+
+eco-handoff: $(ECO_RESULTS)/final.gds
+	$(MAKE) --no-print-directory -o $(ECO_RESULTS)/final.gds handoff $(ECO_HANDOFF_SETTINGS)
+
+eco-handoff-checks:
+	@test -n "$(ECO_SIGNOFF_SLACKS)" || { echo "eco-handoff-checks: give ECO_SIGNOFF_SLACKS"; exit 1; }
+	status=0; \
+	for check in check-handoff-abstract check-handoff-timing check-handoff-constraints; do \
+	    $(MAKE) --no-print-directory $$check $(ECO_HANDOFF_SETTINGS) || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status
