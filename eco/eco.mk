@@ -45,10 +45,12 @@ ECO_FANOUT = $(SCAN_ENABLE_FANOUT)
 # A full net gives one load to a new buffer of this cell, which then also drives the new pin
 ECO_SPLIT_BUFFER = sg13g2_buf_2
 ECO_LIBERTY = $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)
-export ECO_FANOUT ECO_SPLIT_BUFFER
+# Slew and capacitance margin of the new cells, in percent of their limits
+ECO_DESIGN_MARGIN = 20
+export ECO_FANOUT ECO_SPLIT_BUFFER ECO_DESIGN_MARGIN
 
 $(ECO_RESULTS)/eco.sum: $(ECO_START) eco-synth eco-start FORCE
-	$(call input_sum,$(ECO_START) $(dir $(ECO_START))1_synth.v $(ECO_RESULTS)/1_synth.v flow/eco_patch.py flow/eco1.tcl flow/scan_enable_budget.tcl $(SDC_FUNC) $(ESTIMATE_HOOK) $(ROUTED_REPAIR_HOOK),$(FLOW_SETTINGS) $(ROUTE_SETTINGS) SCAN_TWINS SCAN_ENABLE_BUDGET ECO_FANOUT ECO_SPLIT_BUFFER)
+	$(call input_sum,$(ECO_START) $(dir $(ECO_START))1_synth.v $(ECO_RESULTS)/1_synth.v flow/eco_patch.py flow/eco1.tcl flow/scan_enable_budget.tcl $(SDC_FUNC) $(ESTIMATE_HOOK) $(ROUTED_REPAIR_HOOK),$(FLOW_SETTINGS) $(ROUTE_SETTINGS) SCAN_TWINS SCAN_ENABLE_BUDGET ECO_FANOUT ECO_SPLIT_BUFFER ECO_DESIGN_MARGIN)
 
 $(ECO_RESULTS)/final.def: $(ECO_RESULTS)/eco.sum
 	python3 flow/eco_patch.py --new $(ECO_RESULTS)/1_synth.v --layout $(basename $(ECO_START)).v --def $(ECO_START) --liberty $(ECO_LIBERTY) \

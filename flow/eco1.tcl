@@ -397,6 +397,31 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 check_placement -verbose
+
+# Repairs from here on change only the cells and nets that the ECO added or changed
+set kept_cells 0
+set kept_nets 0
+foreach inst [$block getInsts] {
+    if {![dict exists $added [$inst getName]] && [string match sg13g2_* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr kept_cells
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+        $net setDoNotTouch 1
+        incr kept_nets
+    }
+}
+puts "eco: repair may change [expr {[llength [$block getInsts]] - $kept_cells}] cells and\
+    [expr {[llength [$block getNets]] - $kept_nets}] nets"
+
+# Slew and capacitance of the new cells with room for sign-off's slow corner set, whose capacitance is 12% above the
+# extraction that the routed repair reads: a new inverter's long wire read 2.579 ns against the limit of 2.507 there.
+estimate_parasitics -placement
+repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+detailed_placement
+check_placement -verbose
 global_connect
 write_def $results/eco_place.def
 
@@ -422,32 +447,16 @@ detailed_route -output_drc $results/7_route_drc.rpt -bottom_routing_layer Metal1
 # Repair on extracted wires, as the flow's routing stage runs it and with its margins, but held to the cells and nets
 # that the ECO added or changed: every other cell and net is left untouched.
 if {$::env(ROUTED_REPAIR_HOOK) ne ""} {
-    set kept_cells 0
-    set kept_nets 0
-    foreach inst [$block getInsts] {
-        if {![dict exists $added [$inst getName]] && [string match sg13g2_* [[$inst getMaster] getName]]} {
-            $inst setDoNotTouch 1
-            incr kept_cells
-        }
-    }
-    foreach net [$block getNets] {
-        if {![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
-            $net setDoNotTouch 1
-            incr kept_nets
-        }
-    }
-    puts "eco: repair may change [expr {[llength [$block getInsts]] - $kept_cells}] cells and\
-        [expr {[llength [$block getNets]] - $kept_nets}] nets"
     unset_case_analysis [get_ports {scan_en scan_mode}]
     source flow/scan_enable_budget.tcl
     source $::env(ROUTED_REPAIR_HOOK)
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
-    foreach inst [$block getInsts] {
-        $inst setDoNotTouch 0
-    }
-    foreach net [$block getNets] {
-        $net setDoNotTouch 0
-    }
+}
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
 }
 check_antennas -report_file $results/7_route_antenna.rpt
 puts "eco: $rerouted nets routed again, [llength [$block getInsts]] cells against $start_cells at the start"
@@ -492,9 +501,10 @@ set file [open $results/eco_changes.txt w]
 foreach name $removed {
     puts $file "removed $name"
 }
-foreach inst $new_cells {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        puts $file "added flop [$inst getName]"
+foreach name [dict keys $patched] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        puts $file "added flop $name"
     }
 }
 close $file
