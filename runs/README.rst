@@ -242,7 +242,7 @@ routing. Cell area leaves out SRAMs and fill.
      -
      -
      - clock trees by level and by gate subtree, 6,368 cells against 3,564
-   * - e1
+   * - bench e1
      - 9fbb7e4
      - 1
      - ECO 1 RTL, bench
@@ -253,3 +253,25 @@ routing. Cell area leaves out SRAMs and fill.
      -
      -
      - ECO 1 bench, 12 of 12 runs on the patched RTL, its new run failing on release 1.1's RTL
+   * - constraints k1
+     - 8078c6f
+     - 1
+     - hand-off constraints of the 1.1 layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - readable hand-off constraints, shift 6,139,432 to 7,594 bytes, 8 of 8 within 5 ps
+   * - ECO e1
+     - 57df941
+     - 1
+     - ECO 1 on the 1.1 layout, detailed route
+     - +0.113
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 2.23
+     - 185 cells added, 47 removed, none moved; flow's figures on sign-off's corner sets

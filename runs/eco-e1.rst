@@ -12,9 +12,10 @@ by 0.48 um:
    PASS eco start: build/homer_ame/final.def is release 1.1's routed DEF
 
 The patched RTL synthesizes in 19 s with the frozen script. The stage then
-takes about 80 s at eight threads: the patch, the edits, legalization of
-the new cells, routing of the changed nets, antenna repair, fill and the
-repair on extracted wires held to the ECO's own cells and nets.
+takes about 140 s at eight threads: the patch, the edits, legalization of
+the new cells, their slew and capacitance repair, routing of the changed
+nets, antenna repair, fill and the repair on extracted wires, both repairs
+held to the ECO's own cells and nets.
 
 Scope
 -----
@@ -89,6 +90,14 @@ synthesized netlist carrying the same cones (``eco_synth.v``), which passes
 in 54 s, and ``make eco-equivalence`` proves that netlist and the ECO's
 netlist equal to the patched RTL.
 
+The first clean sign-off of this layout (r6, stopped) failed only in
+``electrical``: a new inverter drove a new gate 2.579 ns slow at the slow
+corner set, where the limit is 2.507 ns. The routed repair had judged it on
+the nominal extraction, which has 12% less capacitance. The new cells now
+get a slew and capacitance repair with 20% margin before routing, which
+inserted 23 buffers and resized 4 cells, and the layout passes
+``electrical`` 19 of 19.
+
 .. list-table::
    :header-rows: 1
 
@@ -112,10 +121,15 @@ netlist equal to the patched RTL.
      - +0.107
      - 188
      - ``amp_pb_empty`` (equivalence and netlist simulation)
-   * - exact cones, escaped names (e1)
+   * - exact cones, escaped names
      - +0.113
      - +0.107
      - 182
+     - one new inverter's slew at the slow corner set
+   * - slew and capacitance margin (e1)
+     - +0.113
+     - +0.107
+     - 185
      -
 
 The flow's figures are worst slacks on sign-off's corner sets after the
@@ -130,8 +144,8 @@ The ECO
    * - Figure
      - e1
    * - cells added (sign-off's count, fill aside)
-     - 182: 134 gates, 9 flops, 6 tie cells, 3 split buffers, 30 from
-       repair
+     - 185: 134 gates, 9 flops, 3 tie cells, 3 split buffers and 36 from
+       the two repairs
    * - start cells removed
      - 47, the old cones' gates and buffers
    * - start cells resized or moved
