@@ -1,6 +1,11 @@
 include = ["signoff/homer_ame.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# Every tool gets three times its default time-out, so the kit's first extra DRC deck has 540 minutes where it took 82
+# in sign-off r5 and over 180 on a busier host. Its Act.c check runs on one thread and grows with the square of the
+# row length (run record DRC run time d1). No limit changes.
+patience = 3
+
 # The tester shifts both domains from one 25 MHz clock, so in shift mode clk and ring_clk have one phase. Functional
 # mode bounds every path between them by set_max_delay, so there they stay unrelated.
 related_clocks = [["clk", "ring_clk"]]
