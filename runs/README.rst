@@ -231,3 +231,14 @@ routing. Cell area leaves out SRAMs and fill.
      - 0
      - 2.23
      - release run of 1.1, ``SIGNOFF PASS``
+   * - d1
+     - 574d06b (r5's GDS)
+     - 1
+     - DRC's first extra deck, by statement and by window
+     -
+     -
+     -
+     -
+     -
+     - 2.23
+     - the deck's time is Act.c on 4.2 mm filled rows, patience 3
