@@ -264,6 +264,17 @@ routing. Cell area leaves out SRAMs and fill.
      -
      -
      - readable hand-off constraints, shift 6,139,432 to 7,594 bytes, 8 of 8 within 5 ps
+   * - DRC time d1
+     - 574d06b (r5's GDS)
+     - 1
+     - DRC's first extra deck, by statement and by window
+     -
+     -
+     -
+     -
+     -
+     - 2.23
+     - the deck's time is Act.c on 4.2 mm filled rows, patience 3
    * - ECO e1
      - 57df941
      - 1
