@@ -351,6 +351,20 @@ plan's sections on clock gating and on scan enable distribution give them.
        2,719 that the kit's fanout limit of 8 gives for 19,011 pins.
      - None. The recorded miss of release 1.1 stands with its cause.
      - Sign-off r5 and closure c1.
+   * - D1
+     - medium
+     - A clean ``make signoff`` of the 1.1 checkout on a like machine ended
+       in SIGNOFF FAIL after 227 minutes: the first extra DRC deck, flat on
+       one thread, was still running at its 180-minute time-out, where r5
+       ran it in 82 minutes. DRC took 5,454, 6,461 and 12,303 s in r5, t1 and
+       r4. Most of the deck's time is Act.c, which runs on Activ merged
+       into one polygon per rail along the 4.2 mm filled rows, so it grows
+       with the square of the row length.
+     - Patience 3 in both sign-off configurations, 540 minutes a deck. The
+       frozen layout stays as it is. Rows cut by Activ-free gaps would take
+       Act.c to about a quarter, and are left for a later base layer.
+     - DRC run time d1 (Act.c 269 s on a 1.05 mm window, 1,102 s on
+       2.1 mm, 24 s without fill), and the release 1.2 sign-off.
 
 ECO 1 review
 ------------
