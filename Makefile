@@ -359,25 +359,21 @@ bench:
 early: $(RESULTS)/5_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/5_place.def --out build/signoff/early
 
-# The whole sign-off: release 1.1's flow from a clean checkout to GDS, ECO 1 on it, the command on both layouts side by
-# side, and the project's own checks on each. Every part runs, and the target fails if any of them failed.
-# SIGNOFF_ARGS and ECO_SIGNOFF_ARGS (--record writes the run's figures to runs/signoff.csv, for a layout that moves
-# them) go to each configuration's run. The two runs share the machine at SIGNOFF_THREADS each.
+# The whole sign-off: release 1.1's flow from a clean checkout to GDS, ECO 1 on it, the command on each layout, and the
+# project's own checks on each. Every part runs, and the target fails if any of them failed. SIGNOFF_ARGS and
+# ECO_SIGNOFF_ARGS (--record writes the run's figures to runs/signoff.csv, for a layout that moves them) go to each
+# configuration's run. The two runs go one after the other: side by side, each holding about 12 GB, one was killed
+# for memory when the DRC decks ended (sign-off r7).
 SIGNOFF_ARGS =
 ECO_SIGNOFF_ARGS =
-SIGNOFF_THREADS = 7
 signoff:
 	rm -rf $(RESULTS) $(ECO_RESULTS)
 	$(MAKE) gds power-sources
 	$(MAKE) eco eco-gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) \
-	    > build/signoff_$(DESIGN).log 2>&1 & release=$$!; \
-	signoff run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_ARGS) --out build/signoff/$(ECO_DESIGN) \
-	    > build/signoff_$(ECO_DESIGN).log 2>&1 & eco=$$!; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	grep -h '^SIGNOFF\|^FAIL\|^figures' build/signoff_$(DESIGN).log build/signoff_$(ECO_DESIGN).log; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(ECO_DESIGN).toml -j $(THREADS) $(ECO_SIGNOFF_ARGS) --out build/signoff/$(ECO_DESIGN) \
+	    || status=1; \
 	for check in check-floorplan check-route check-slices check-clock scan-check reset-check equivalence \
 	    equivalence-release eco-checks; do \
 	    $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
