@@ -286,3 +286,14 @@ routing. Cell area leaves out SRAMs and fill.
      - 0
      - 2.23
      - 185 cells added, 47 removed, none moved; flow's figures on sign-off's corner sets
+   * - r7
+     - 57df941
+     - 1
+     - clean ``make signoff`` of release 1.1 and ECO 1
+     - +0.188
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 2.23
+     - 1.1 ``SIGNOFF PASS`` (31); ECO run killed for memory after 17 checks; r7b on the ECO, 29 passed, DRC and faults not run

@@ -14,26 +14,31 @@ It is one flat block, `homer_ame`, on IHP SG13G2 at 155 MHz (6.45 ns) at the
 slow corner, with one arc lane (`LANES` = 1) and seven 256x64 SRAMs in a 4:1
 outline of 4200.96 x 1050.84 um (core). Release 1.0 synthesized to 114,026
 cells. The 1.1 RTL gates the clocks of the control units' held registers and
-synthesizes to 100,814 (sign-off r5).
+synthesizes to 100,814 (sign-off r5). ECO 1 changes the released 1.1 layout
+in place for release 1.2: an empty playback sample is sent as zeros, and
+`STATUS` and `CONFIG` gain `PB_EMPTY` and the block's revision.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is the routed layout of release 1.1 (sign-off r5).
+The picture is the routed layout of ECO 1 (ECO e1), which differs from
+release 1.1's by 185 cells among 126,000.
 
 ## Status
 
-Release 1.1 is signed off and released. Sign-off run r5, `make signoff
-SIGNOFF_ARGS=--record` in a clean clone of commit 574d06b, ended in
-`SIGNOFF PASS` with 29 checks passed and every own check passing
-(`runs/signoff-r5.rst`). Its release run, in a clean clone of commit 0ced844
-on that layout, ended in `SIGNOFF PASS` with 31 checks passed, nothing open,
-the lock compared and each own check failing on its planted fault
-(`runs/release-1.1.rst`). r5's clone lay outside the project's usual
-folder, so r5 left the lock uncompared, and the release run compared it. The
-table below gives r5's figures. Release 1.0 stays released and buildable
-from its commit, as its section below says. RTL is frozen, and the outline with it, as
-the RTL freeze record in `runs/` gives. The RTL change of 1.1 (clock gates)
-came after the freeze, and the outline did not move.
+Release 1.1 is signed off and released, and its layout still passes. Release
+1.2 (ECO 1) is built and checked but not yet signed off. Sign-off run r7,
+`make signoff ECO_SIGNOFF_ARGS=--record` in a clean clone of commit 57df941,
+rebuilt both layouts in 10 minutes: release 1.1's, with r5's `final.def`
+SHA-256 (1018a1ed70670bef...), and ECO 1 on it. The command gave `SIGNOFF
+PASS` with 31 checks on release 1.1's layout, and every own check passed on
+both layouts. The ECO's sign-off run had passed 17 checks when it was
+killed for memory as the DRC decks ended, since the two runs side by side
+needed more than the machine's 47 GB, so `make signoff` now runs them one
+after the other. Its remaining checks except DRC were run again on the same
+layout as r7b (`runs/signoff-r7.rst`). The ECO's DRC, its release run and
+its recorded figures are the open items of release 1.2. The table below gives
+release 1.1's figures from r5, and the release 1.2 section gives ECO 1's
+from r7 and r7b next to them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -77,6 +82,11 @@ release run plants a fault for each and sees it fail (faults record f1).
 | Release equivalence | `equivalence-release` | the synthesized netlist proved equal to release 1.0's RTL in functional mode, so that with `equivalence` and sign-off's `equiv` the RTL is equal to 1.0's (record q1) |
 | Hand-off views | `check-handoff-timing`, `check-handoff-abstract`, `check-handoff-constraints` | each timing model against derated flat timing, the abstract against the pin order, and each mode's standalone constraints against sign-off's slacks |
 
+`make eco-checks` runs each of them on the ECO 1 layout, with the ECO's
+netlist and the patched RTL, and `make eco-start` holds the ECO's start to
+release 1.1's routed DEF by its SHA-256. The ECO configuration plants a
+fault for six of them.
+
 `make report-power` (power by unit from a sign-off run's report), `make
 report-scan-enable` (the scan-enable tree by depth, its insertion delay and
 shift slack) and `make report-clock-tree` (the clock trees by level and by
@@ -87,6 +97,24 @@ not checks.
 
 `signoff/pending` is empty. These items are open, or pass with little to
 spare.
+
+- Release 1.2 is not signed off. The ECO's sign-off run in r7 was killed for
+  memory before its verdict. Its DRC was not judged, so its release run and
+  its figures in `runs/signoff.csv` wait for a whole `make signoff`, which
+  now runs the two configurations one after the other.
+- Four mutants survive the patched bench in r7b, two of 30 and two of 20 in
+  control logic, against six in r5. A pole-state entry's gate enable stuck
+  at 1 changes only power, and a clock gate's test enable stuck at 0 only
+  scan shift, which the scan shift check catches. The streamer's `cfg_bad`
+  stuck at 0 shows at no port, since the playback memory region has no
+  unmapped address, and pole 27's reclose within a word's flight cannot be
+  reached, as at release 1.0 (bench record e1). The tests for survivors 3
+  and 99 of record b3 now catch them.
+- The scope equivalence run of release 1.1's RTL against the patched
+  netlist lists the fill path and stops there. The ECO's own comparison
+  lists the nine new registers and their one reader too (ECO e1).
+- Functional hold on the ECO layout is +0.067 ns at a playback SRAM's data
+  input.
 
 - The scan-enable tree holds 3,634 buffers, where the 1.1 target was at most
   half of release 1.0's 3,682 (1,841). Within the kit's limit of 8 loads a
@@ -102,7 +130,8 @@ spare.
   setup and maximum clock-to-output from the slow model, hold and minimum
   clock-to-output from the fast one. The other sides, loads under 7 fF, the
   clock-tree latency arcs and the reset ports are not compared (hand-off
-  h2b). The shift constraints file is 6.2 MB.
+  h2b and h4). Each mode's hand-off constraints now repeat the project's
+  constraints in 7 to 8 kB (constraints k1; the shift file was 6.2 MB).
 - Six mutants survive in r5, three of 30 and three of 20 in control logic.
   Bench record b3 describes each kind and the test that would catch it. Two
   come from the clock gates themselves and change no functional output, two
@@ -112,6 +141,62 @@ spare.
 - The release equivalence holds `scan_mode` low. In test mode a reset that
   ends can let a gated register load once, which the tester's held resets
   rule out (record q1).
+
+## Release 1.2 (ECO 1, not yet released)
+
+ECO 1 changes the released 1.1 layout for the chip's amplifier interface,
+whose converters take the quiet NaN as a fault. An empty playback sample is
+sent as zeros, `STATUS` bit 8 (`PB_EMPTY`, sticky, write 1 to clear) is set
+by each empty sample taken at the port, and `CONFIG` bits 15:8 read the
+revision, 1. The interface specification gives the change by revision, the
+plan (ECO 1) where it sits and how it is made, and `doc/integration.rst`
+what it means for the chip's software. Its review rows are E1 to E5 in
+`doc/design_review.rst`.
+
+Release 1.1's RTL, bench, constraints and scripts stay as they are. The
+patches in `eco/` make a patched copy (`make eco-source`), which the frozen
+synthesis script synthesizes. `make eco` checks that the start is release
+1.1's routed DEF, copies the changed registers' cones into it, removes the
+dead cells, places the new cells with every other cell locked, puts the new
+flops on clock-tree leaves and into the scan chains, and routes the changed
+nets (ECO e1, about two minutes). The sign-off configuration
+`homer_ame_eco1` has the release's limits, a `[frozen]` table that keeps
+ports, pins, pin order, outline, placement and clock tree, and goals of no
+cell moved and at most 250 cells added, the plan's estimate.
+
+| ECO figure | ECO 1 (r7) |
+|---|---|
+| Cells added, fill aside | 185 (goal at most 250) |
+| Start cells removed, resized, moved | 47, 0, 0 |
+| Nets routed again | 573 |
+| Registers added, register inputs changed | 9, 91 |
+| Masks changed | Activ, GatPoly, Cont, pSD, NWell, Metal1 to Metal5, Via1 to Via4 |
+
+The 1.1 base has no spare cells, so the new gates need new base layers. A
+metal-only ECO would need spare gates and flops of the patch's kinds placed
+and tied off near the streamer and the register block in the base, which
+Metal1 to Metal5 then rewire. TopVia1 and TopMetal1 do not change.
+
+| Figure | Release 1.1 (r5) | ECO 1 (r7, r7b) |
+|---|---|---|
+| Mutants caught, all and control | 90%, 85% | 93.3%, 90.0% (r7b) |
+| Setup, slow corner, func and shift | +0.188, +0.268 ns | +0.188, +0.250 ns (both the recovery of `rst_n`'s paths in shift) |
+| Hold, fast corner, func and shift | +0.076, +0.076 ns | +0.067, +0.067 ns |
+| Worst hold path | playback 0 `A_DIN[29]` +0.076 ns, `A_DIN[38]` +0.094 ns | `A_DIN[38]` +0.067 ns, `A_DIN[29]` +0.139 ns |
+| Power, typical corner, workload | 32.03 mW | 32.08 mW |
+| Static IR drop, VDD and VSS | 0.063%, 0.057% | 0.063% on the worse rail |
+| DRC | 0 markers, extra rules included | not judged: the run was killed; its first two extra decks ended with no marker |
+| LVS | clean | clean (r7b) |
+
+The hold paths at the playback SRAM's data inputs move by tens of
+picoseconds both ways, since the router redrew nets next to the changed
+ones. Both stay positive, and the flow's margins are unchanged.
+
+`make signoff` rebuilds both layouts from a clean checkout and signs off
+both. It takes 145 minutes with the runs side by side (r7, where one was
+killed), so about three hours one after the other. The kit's first extra
+DRC deck is most of it: 82 minutes in r5 and over 180 on a busier host
+(DRC run time d1), so the configurations have patience 3.
 
 ## Release 1.1
 
@@ -244,7 +329,11 @@ pytest. The hand-off constraints check also runs `strace`. Only `SIGNOFF PASS` i
     make ci          # the test command: model, unit checks, bench with coverage and mutants,
                      # the flow through detailed routing, and the checks on its results
     make gds         # synthesis to GDS in build/homer_ame
-    make signoff     # a clean rebuild to GDS, the whole sign-off run and every own check
+    make signoff     # clean rebuilds of release 1.1 and ECO 1, both sign-off runs and every own check
+    make eco         # ECO 1 on release 1.1's routed layout, in build/homer_ame_eco1
+    make eco-checks  # the own checks on the ECO layout
+    make eco-handoff # the ECO layout's hand-off views, in build/handoff_eco1
+    make eco-masks   # the GDS layers that ECO 1 changes
     make handoff     # GDS, abstract LEF, netlist, SDC, and SPEF and a timing model at each corner, in build/handoff
     make picture     # doc/layout_placed.png and doc/layout_routed.png
     make report-power POWER_SIGNOFF=build/signoff/NAME   # power by unit from a sign-off run
@@ -255,6 +344,7 @@ pytest. The hand-off constraints check also runs `strace`. Only `SIGNOFF PASS` i
                                                           # the clock trees of the routed layout, arrivals at slow
 
 `.ci/run` installs pytest and runs `make ci`. A clean `make ci` takes 15 to 27
-minutes on this machine, and a whole `make signoff` about two hours (r5 took
-104 minutes), most of it in the kit's DRC decks. The flow alone, synthesis
+minutes on this machine (24 minutes with the ECO, beside a sign-off run),
+and a whole `make signoff` of one layout 104 minutes (r5) to 230 minutes
+(r4, beside two other runs), most of it in the kit's first extra DRC deck. The flow alone, synthesis
 to GDS, takes four to ten minutes at eight threads.
