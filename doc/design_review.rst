@@ -364,7 +364,8 @@ plan's sections on clock gating and on scan enable distribution give them.
        frozen layout stays as it is. Rows cut by Activ-free gaps would take
        Act.c to about a quarter, and are left for a later base layer.
      - DRC run time d1 (Act.c 269 s on a 1.05 mm window, 1,102 s on
-       2.1 mm, 24 s without fill), and the release 1.2 sign-off.
+       2.1 mm, 24 s without fill), and sign-off r8, where the deck took
+       105 and 91 minutes on the 1.1 and ECO 1 layouts and both passed.
 
 ECO 1 review
 ------------

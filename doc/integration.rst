@@ -58,6 +58,18 @@ handshake of a take may leave the bit either way. The interface
 specification gives the exact edges (Playback, Empty samples and
 ``PB_EMPTY``).
 
+Sign-off r8 judged the release 1.2 layout, and its release run passed. The
+figures in the sections below are release 1.1's and hold for release 1.2,
+since ECO 1 keeps pins, outline, grid, SRAMs and the clock tree's cells,
+with four differences. The block draws 32.08 mW at the typical corner on the
+workload (1.1: 32.03 mW), and the worst hold slack is +0.067 ns at a
+playback SRAM's data input (1.1: +0.076 ns). The router redrew the wire
+from the ``clk`` pin to the tree's first buffer, so the mean clock arrival
+of ``clk`` is 1.992, 1.303 and 0.901 ns at the slow, typical and fast
+corners, 14 to 18 ps later than 1.1's. Four scan chains are longer (see
+Scan). The views of release 1.2 are those of hand-off h4, and their timing
+models carry the new arrivals.
+
 Outline and neighbours
 ----------------------
 
@@ -335,16 +347,29 @@ The block has full scan in 16 chains. No chain mixes the clocks.
 
    * - Chains
      - Clock
-     - Flops
-     - Run
-   * - 0 to 14
+     - Flops, release 1.1
+     - Flops, release 1.2
+   * - 0 to 8, 12, 13
      - ``clk``
-     - fourteen chains of 1,237 and one of 1,238
-     - scan check in sign-off r5
+     - 1,237 each
+     - 1,237 each
+   * - 9 to 11
+     - ``clk``
+     - 1,237 each
+     - 1,238 each
+   * - 14
+     - ``clk``
+     - 1,238
+     - 1,244
    * - 15
      - ``ring_clk``
      - 168
-     - scan check in sign-off r5
+     - 168
+
+The scan check traced these lengths on the routed layouts of sign-off r8.
+ECO 1 stitched each of its nine new flops into a chain just ahead of a
+flop on the same clock-tree leaf, so the tester's patterns for release 1.2
+need the new lengths.
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, with no inversion. The
 tester shifts both domains from one 40 ns clock, driven in phase onto

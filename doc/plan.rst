@@ -839,7 +839,11 @@ flop on the same clock leaf, so the new link sees no skew in shift. With
 every start cell locked, the new cells are legalized, the changed nets lose
 their wires and are routed again, antennas are repaired, fill goes back in,
 and the flow's repair on extracted wires runs with the flow's margins on the
-ECO's own cells and nets only.
+ECO's own cells and nets only. The router may still redraw neighbouring
+wires. In ECO 1 it redrew 19 clock nets, the root wire from the ``clk`` pin
+among them, which moved the mean clock arrival 18 ps later at the slow
+corner (sign-off r8). A later round would hold the clock wires as special
+nets.
 
 Estimate
 ~~~~~~~~

@@ -297,3 +297,25 @@ routing. Cell area leaves out SRAMs and fill.
      - 0
      - 2.23
      - 1.1 ``SIGNOFF PASS`` (31); ECO run killed for memory after 17 checks; r7b on the ECO, 29 passed, DRC and faults not run
+   * - hand-off h4
+     - 57df941 (layout of r7)
+     - 1
+     - hand-off views of the ECO 1 layout
+     - +0.188
+     - 0
+     - +0.067
+     -
+     -
+     - 2.23
+     - every hand-off check passes against the ECO's sign-off slacks
+   * - r8
+     - a6d8fb5
+     - 1
+     - clean ``make signoff`` of release 1.1 and ECO 1, one after the other
+     - +0.188
+     - 0
+     - +0.067
+     -
+     - 0
+     - 2.23
+     - ``SIGNOFF PASS`` on both layouts (31 checks each, extra DRC rules included), every own check passes, 245 minutes
