@@ -9,7 +9,7 @@ netlist=${NETLIST:-build/homer_ame/final.v}
 # A pattern naming one flop runs the check on a copy of the netlist with that flop's reset pin tied off, which must
 # fail.
 cut=${RESET_CUT:-}
-cycles=${RESET_CYCLES:-600}
+cycles=${RESET_CYCLES:-800}
 threads=${CHECK_THREADS:-2}
 time_limit=${CHECK_TIME_LIMIT:-1800}
 sram=${SRAM:-RM_IHPSG13_1P_256x64_c2_bm_bist}
