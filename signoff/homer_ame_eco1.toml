@@ -159,9 +159,11 @@ says = "SCAN FAIL"
 needs = ["build/homer_ame_eco1/final.v", "build/homer_ame_eco1/final.def"]
 release = true
 
+# The sticky PB_EMPTY bit, read back in STATUS. A cut reset on pb_empty_pulse is no fault: it loads a take of an
+# empty sample, which is 0 from the first clock edge of a reset on.
 [[fault]]
 name = "new_flop_reset_pin_tied_inactive"
-build = "python3 tests/corrupt_netlist.py build/homer_ame_eco1/final.v build/homer_ame_eco1/final.v --cut-reset 'u_playback_streamer.pb_empty_pulse._DFF'"
+build = "python3 tests/corrupt_netlist.py build/homer_ame_eco1/final.v build/homer_ame_eco1/final.v --cut-reset 'u_ring_slave.u_register_block.status_bits.8.'"
 command = "make eco-reset-check"
 says = "RESET FAIL"
 needs = ["build/homer_ame_eco1/final.v"]

@@ -153,7 +153,7 @@ module reset_x_tb;
 
   initial begin
     if (!$value$plusargs("reset_cycles=%d", cycles)) begin
-      cycles = 600;
+      cycles = 800;
     end
     unknown = 0;
     checks = 0;
@@ -188,7 +188,8 @@ module reset_x_tb;
 
     // Closed poles only: the parameter memories hold no known words, and an open pole would read them.
     // amp_pb_ready stays low until after the first playback handover, so a playback valid that no reset clears
-    // stays unknown. The ring selects poles 0 to 7 for playback before that handover, then reads ID.
+    // stays unknown. The ring selects poles 0 to 7 for playback before that handover, then reads ID and STATUS, whose
+    // sticky bits hold an unknown from release on if a reset is missing.
     fork
       begin
         core_cycles(5);
@@ -208,6 +209,10 @@ module reset_x_tb;
         send_frame('{8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
         repeat (4) @(negedge ring_clk);
         send_frame('{8'h00, 8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+        repeat (8) @(negedge ring_clk);
+        send_frame('{8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+        repeat (4) @(negedge ring_clk);
+        send_frame('{8'h00, 8'h02, 8'h00, 8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
         repeat (8) @(negedge ring_clk);
         send_frame('{8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
         repeat (4) @(negedge ring_clk);
@@ -233,8 +238,8 @@ module reset_x_tb;
       $error("RESET FAIL %0d current words where 96 were sent", valid_words);
     end else if (samples == 0) begin
       $error("RESET FAIL no playback sample taken");
-    end else if (frame_bytes != 45) begin
-      $error("RESET FAIL %0d ring frame bytes out where 45 were sent", frame_bytes);
+    end else if (frame_bytes != 63) begin
+      $error("RESET FAIL %0d ring frame bytes out where 63 were sent", frame_bytes);
     end else begin
       $display("RESET PASS");
     end
