@@ -319,3 +319,25 @@ routing. Cell area leaves out SRAMs and fill.
      - 0
      - 2.23
      - ``SIGNOFF PASS`` on both layouts (31 checks each, extra DRC rules included), every own check passes, 245 minutes
+   * - release 1.2 (first)
+     - a6d8fb5 (layouts of r8)
+     - 1
+     - whole sign-off at the release bars
+     - +0.188
+     - 0
+     - +0.067
+     -
+     - 0
+     - 2.23
+     - ``SIGNOFF FAIL``: a planted reset fault on a register that loads 0 through reset was not caught
+   * - release 1.2
+     - aa79fd9 (layouts of r8)
+     - 1
+     - whole sign-off at the release bars
+     - +0.188
+     - 0
+     - +0.067
+     -
+     - 0
+     - 2.23
+     - release run of 1.2, ``SIGNOFF PASS``, 6 of 6 faults caught

@@ -112,14 +112,16 @@ outputs are control outputs.
 The bench (``tests/reset_x_tb.sv``) runs both clocks from time 0 with every
 input known, holds ``rst_n`` and ``ring_rst_n`` low for 320 ns, the
 specification's minimum, which covers 8 rising edges of ``ring_clk`` and 50
-of ``clk``, and releases both together. For the next 600 core cycles it reads
-the control outputs once every cycle of their own clock. To have the logic do
-something, it sends two steps of 48 solver words, selects poles 0 to 7 for
-playback over the ring, reads ``ID``, and holds ``amp_pb_ready`` low until
+of ``clk``, and releases both together. For the next 600 core cycles (800
+since the release 1.2 runs) it reads the control outputs once every cycle of
+their own clock. To have the logic do something, it sends two steps of 48
+solver words, selects poles 0 to 7 for playback over the ring, reads ``ID``
+(and ``STATUS`` since release 1.2), and holds ``amp_pb_ready`` low until
 after the first playback handover, then toggles it. Only closed poles are
 used, since the parameter memories hold no known words and an open pole would
 read them. The run fails unless 96 current words, at least one playback
-sample and 45 ring frame bytes come out.
+sample and 45 ring frame bytes come out (63 with the ``STATUS`` read). The
+figures below are from the first version.
 
 .. list-table::
    :header-rows: 1

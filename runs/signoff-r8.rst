@@ -1,5 +1,5 @@
 Sign-off r8: release 1.1 and ECO 1 from a clean checkout, one after the other
-============================================================================
+=============================================================================
 
 Run r8 is ``make signoff ECO_SIGNOFF_ARGS=--record`` in a clean clone of
 commit a6d8fb5, with ``build`` linked to an empty folder and nothing else

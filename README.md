@@ -25,43 +25,40 @@ release 1.1's by 185 cells among 126,000.
 
 ## Status
 
-Release 1.1 is signed off and released, and its layout still passes. Release
-1.2 (ECO 1) is built and checked but not yet signed off. Sign-off run r7,
-`make signoff ECO_SIGNOFF_ARGS=--record` in a clean clone of commit 57df941,
-rebuilt both layouts in 10 minutes: release 1.1's, with r5's `final.def`
-SHA-256 (1018a1ed70670bef...), and ECO 1 on it. The command gave `SIGNOFF
-PASS` with 31 checks on release 1.1's layout, and every own check passed on
-both layouts. The ECO's sign-off run had passed 17 checks when it was
-killed for memory as the DRC decks ended, since the two runs side by side
-needed more than the machine's 47 GB, so `make signoff` now runs them one
-after the other. Its remaining checks except DRC were run again on the same
-layout as r7b (`runs/signoff-r7.rst`). The ECO's DRC, its release run and
-its recorded figures are the open items of release 1.2. The table below gives
-release 1.1's figures from r5, and the release 1.2 section gives ECO 1's
-from r7 and r7b next to them.
+Release 1.2 (ECO 1) is signed off and released. Sign-off r8, `make signoff
+ECO_SIGNOFF_ARGS=--record` in a clean clone of commit a6d8fb5, rebuilt
+release 1.1's layout with r5's `final.def` (SHA-256 1018a1ed70670bef...)
+and ECO 1 on it (302b10984dc4b71d...). Both sign-off runs ended in
+`SIGNOFF PASS`, with 31 checks on release 1.1's layout and 31 on
+ECO 1's, the kit's extra DRC rules included, and every own check passed on
+both layouts. The release run of ECO 1 in a clean clone of commit aa79fd9,
+on r8's layouts, then passed at the release bars with nothing open and all
+six faults caught (`runs/release-1.2.rst`). The table gives release 1.2's
+figures from r8, and the release 1.2 section compares them with 1.1's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, setup | 6.45 ns, no negative slack | +0.188 ns (func), +0.268 ns (shift, recovery of `rst_n` behind the test bypass) | sign-off r5 |
-| Hold, every corner and mode | no negative slack | +0.076 ns (func and shift, a playback SRAM's data input), fast corner | sign-off r5 |
-| Latency, Thevenin word to current | at most 36 cycles | 27 cycles in every bench run | sign-off r5 (bench) |
-| Full 48-pole step, first word to last current | at most 83 cycles at one lane | 74 cycles | sign-off r5 (goals) |
-| Static IR drop | 3% per rail | 0.063% (VDD), 0.057% (VSS), from the chip's TopMetal2 feed points | sign-off r5 |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations | sign-off r5 (routing) |
-| DRC and LVS | the kit's decks, no marker, no waiver | 0 markers on 862 rules, extra rules included; LVS clean | sign-off r5 |
-| Power, workload run | at most 60 mW (release 1.1) | 32.0 mW at the typical corner | sign-off r5 |
-| Coverage, lines and branches | 90% each | 98.6% and 97.1% | sign-off r5 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off r5 |
-| Synthesized cells | about 105,000 (planned for two lanes), at most 210,000 | 100,814 at one lane | sign-off r5 (size) |
-| Starting utilization | 62% | 62.0% at floorplan, 65.3% routed without fill | RTL freeze, sign-off r5 (placement) |
-| Bit slices | every lane register bit within two rows of its site | 8,914 bits, all on their sites in x and in y | `make check-slices`, sign-off r5 |
+| Core clock, slow corner, setup | 6.45 ns, no negative slack | +0.188 ns (func), +0.250 ns (shift, recovery of `rst_n` behind the test bypass) | sign-off r8 |
+| Hold, every corner and mode | no negative slack | +0.067 ns (func and shift, a playback SRAM's data input), fast corner | sign-off r8 |
+| Latency, Thevenin word to current | at most 36 cycles | 27 cycles in every bench run | sign-off r8 (bench) |
+| Full 48-pole step, first word to last current | at most 83 cycles at one lane | 74 cycles | sign-off r8 (goals) |
+| Static IR drop | 3% per rail | 0.063% (VDD), 0.057% (VSS), from the chip's TopMetal2 feed points | sign-off r8 |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations | sign-off r8 (routing) |
+| DRC and LVS | the kit's decks, no marker, no waiver | 0 markers on 862 rules, extra rules included; LVS clean | sign-off r8 |
+| Power, workload run | at most 60 mW (since release 1.1) | 32.1 mW at the typical corner | sign-off r8 |
+| Coverage, lines and branches | 90% each | 98.6% and 97.3% | sign-off r8 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off r8 |
+| Synthesized cells | about 105,000 (planned for two lanes), at most 210,000 | 100,902 at one lane (the patched RTL) | sign-off r8 (size) |
+| Starting utilization | 62% | 62.0% at floorplan (1.1), 65.3% routed without fill | RTL freeze, `make eco-check-floorplan` in r8 |
+| Bit slices | every lane register bit within two rows of its site | 8,914 bits, all on their sites in x and in y | `make eco-checks` in r8 |
+| ECO 1, cells moved and added | none moved, at most 250 added (the plan's estimate) | 0 moved, 185 added | sign-off r8 (goals) |
 
-Every figure is from the layout that commit 574d06b builds (`final.def`
-SHA-256 1018a1ed70670bef...). Sign-off's checks and their outcome are
-recorded in `runs/` for runs r1 to r5 and for both release runs. The block is
-flat, so flat timing across a hierarchy does not apply: there is no hardened
-partition whose timing view could hide a path, and sign-off times every path
-of the one level on its extracted layout.
+Every figure is from the layouts that commit a6d8fb5 builds. Sign-off's
+checks and their outcome are recorded in `runs/` for runs r1 to r8 and for
+each release run. The block is flat, so flat timing across a
+hierarchy does not apply: there is no hardened partition whose timing view
+could hide a path, and sign-off times every path of the one level on its
+extracted layout.
 
 ## Own checks
 
@@ -73,7 +70,7 @@ release run plants a fault for each and sees it fail (faults record f1).
 | Check | Make target | What it holds |
 |---|---|---|
 | Scan shift | `scan-check` | a pattern through each of the 16 chains of the routed netlist, chain lengths traced on the layout |
-| Four-state reset | `reset-check` | no control output unknown after both resets, on the routed netlist and the RTL |
+| Four-state reset | `reset-check` | no control output unknown after both resets, on the routed netlist and the RTL, with `ID` and `STATUS` read over the ring |
 | Slices | `check-slices` | every lane pipeline bit within two rows of its assigned site, in bit order |
 | Clock tree | `check-clock`, `check-clock-routed` | insertion delay and skew by clock, SRAMs apart, and port register offsets |
 | Floorplan | `check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
@@ -98,51 +95,54 @@ not checks.
 `signoff/pending` is empty. These items are open, or pass with little to
 spare.
 
-- Release 1.2 is not signed off. The ECO's sign-off run in r7 was killed for
-  memory before its verdict. Its DRC was not judged, so its release run and
-  its figures in `runs/signoff.csv` wait for a whole `make signoff`, which
-  now runs the two configurations one after the other.
-- Four mutants survive the patched bench in r7b, two of 30 and two of 20 in
+- Four mutants survive the patched bench in r8, two of 30 and two of 20 in
   control logic, against six in r5. A pole-state entry's gate enable stuck
   at 1 changes only power, and a clock gate's test enable stuck at 0 only
   scan shift, which the scan shift check catches. The streamer's `cfg_bad`
   stuck at 0 shows at no port, since the playback memory region has no
   unmapped address, and pole 27's reclose within a word's flight cannot be
-  reached, as at release 1.0 (bench record e1). The tests for survivors 3
-  and 99 of record b3 now catch them.
+  reached, as at release 1.0 (bench record e1).
 - The scope equivalence run of release 1.1's RTL against the patched
   netlist lists the fill path and stops there. The ECO's own comparison
   lists the nine new registers and their one reader too (ECO e1).
-- Functional hold on the ECO layout is +0.067 ns at a playback SRAM's data
-  input.
-
+- Functional hold is +0.067 ns at a playback SRAM's data input (1.1:
+  +0.076 ns at another bit of the same input).
+- ECO 1's incremental route redrew 19 of the 6,657 clock nets: the leaves
+  that took new flops, and also the wire from the `clk` pin to the tree's
+  first buffer, which now detours through Metal2 and Metal3. The mean
+  arrival of `clk` rose by 18 ps at the slow corner (1.975 to 1.992 ns),
+  and the worst clock-pin slew at typical from 55 to 95 ps, at a new
+  prefetch flop (limit 150 ps). Sign-off's clock checks pass, and its
+  frozen clock tree holds the tree's cells and connections, not its wires.
+  A later ECO round would hold the clock wires as special nets while the
+  changed nets are routed (sign-off r8).
 - The scan-enable tree holds 3,634 buffers, where the 1.1 target was at most
   half of release 1.0's 3,682 (1,841). Within the kit's limit of 8 loads a
   buffer any tree needs at least 2,719 (the plan derives this), so the
   target can't be met. Repair adds about 900 more on the long upper wires.
-  It is a listed miss of release 1.1.
+  It is a listed miss of release 1.1, and ECO 1 holds the tree.
 - The shift-mode timing rests on the tester driving `clk` and `ring_clk` from
   one 25 MHz clock in phase, pulsing one clock at a time in capture and
   holding both resets inactive, as the plan states.
-- Functional hold is +0.076 ns at a playback SRAM's data input (1.0:
-  +0.083 ns).
 - The timing models are checked on the side that the chip times with each:
   setup and maximum clock-to-output from the slow model, hold and minimum
   clock-to-output from the fast one. The other sides, loads under 7 fF, the
   clock-tree latency arcs and the reset ports are not compared (hand-off
-  h2b and h4). Each mode's hand-off constraints now repeat the project's
-  constraints in 7 to 8 kB (constraints k1; the shift file was 6.2 MB).
-- Six mutants survive in r5, three of 30 and three of 20 in control logic.
-  Bench record b3 describes each kind and the test that would catch it. Two
-  come from the clock gates themselves and change no functional output, two
-  (a reclosed pole's entry load and a closing timer's condition) are
-  weaknesses of the locked bench on the gated RTL, and two were there at
-  release 1.0.
+  h2b and h4).
 - The release equivalence holds `scan_mode` low. In test mode a reset that
   ends can let a gated register load once, which the tester's held resets
   rule out (record q1).
 
-## Release 1.2 (ECO 1, not yet released)
+## Release 1.2 (ECO 1)
+
+Release 1.2 is commit aa79fd9. Its flow rebuilds release 1.1's layout
+and then ECO 1 on it, the layouts of sign-off r8, and its release run of
+`homer_ame_eco1` ended in `SIGNOFF PASS` at the release bars, with nothing
+open and each of the six planted faults caught (`runs/release-1.2.rst`).
+The first release run failed on a planted reset fault that changed nothing
+the chip sees. It showed that the reset check read no sticky status bit,
+and the check now reads `STATUS` too. Release 1.1's layout still passes
+under `homer_ame` (r8).
 
 ECO 1 changes the released 1.1 layout for the chip's amplifier interface,
 whose converters take the quiet NaN as a fault. An empty playback sample is
@@ -164,7 +164,7 @@ nets (ECO e1, about two minutes). The sign-off configuration
 ports, pins, pin order, outline, placement and clock tree, and goals of no
 cell moved and at most 250 cells added, the plan's estimate.
 
-| ECO figure | ECO 1 (r7) |
+| ECO figure | ECO 1 (r8) |
 |---|---|
 | Cells added, fill aside | 185 (goal at most 250) |
 | Start cells removed, resized, moved | 47, 0, 0 |
@@ -177,26 +177,41 @@ metal-only ECO would need spare gates and flops of the patch's kinds placed
 and tied off near the streamer and the register block in the base, which
 Metal1 to Metal5 then rewire. TopVia1 and TopMetal1 do not change.
 
-| Figure | Release 1.1 (r5) | ECO 1 (r7, r7b) |
+| Figure | Release 1.1 (r5) | Release 1.2 (r8) |
 |---|---|---|
-| Mutants caught, all and control | 90%, 85% | 93.3%, 90.0% (r7b) |
 | Setup, slow corner, func and shift | +0.188, +0.268 ns | +0.188, +0.250 ns (both the recovery of `rst_n`'s paths in shift) |
 | Hold, fast corner, func and shift | +0.076, +0.076 ns | +0.067, +0.067 ns |
 | Worst hold path | playback 0 `A_DIN[29]` +0.076 ns, `A_DIN[38]` +0.094 ns | `A_DIN[38]` +0.067 ns, `A_DIN[29]` +0.139 ns |
+| Mean clock arrival of `clk`, slow, typical, fast | 1.975, 1.287, 0.887 ns | 1.992, 1.303, 0.901 ns |
+| Worst clock-pin slew, typical corner | 55 ps | 95 ps (limit 150) |
 | Power, typical corner, workload | 32.03 mW | 32.08 mW |
-| Static IR drop, VDD and VSS | 0.063%, 0.057% | 0.063% on the worse rail |
-| DRC | 0 markers, extra rules included | not judged: the run was killed; its first two extra decks ended with no marker |
-| LVS | clean | clean (r7b) |
+| Static IR drop, VDD and VSS | 0.063%, 0.057% | 0.063%, 0.057% |
+| DRC, extra rules included | 0 markers | 0 markers |
+| LVS | clean | clean |
+| Mutants caught, all and control | 90%, 85% | 93.3%, 90.0% |
 
 The hold paths at the playback SRAM's data inputs move by tens of
 picoseconds both ways, since the router redrew nets next to the changed
 ones. Both stay positive, and the flow's margins are unchanged.
 
-`make signoff` rebuilds both layouts from a clean checkout and signs off
-both. It takes 145 minutes with the runs side by side (r7, where one was
-killed), so about three hours one after the other. The kit's first extra
-DRC deck is most of it: 82 minutes in r5 and over 180 on a busier host
-(DRC run time d1), so the configurations have patience 3.
+`make signoff` rebuilds both layouts from a clean checkout in about ten
+minutes and signs off both, one after the other. It took 245 minutes
+in r8. The kit's first extra DRC deck is most of each run, and its time
+varies more than twofold between like runs (82 minutes in r5, over 180 on
+a busier host, DRC run time d1), so the configurations have patience 3 and
+a whole `make signoff` can take from about four to seven hours.
+
+Release 1.2 and its hand-off views are rebuilt from a checkout of commit
+aa79fd9 by
+
+    make gds eco eco-gds     # release 1.1's layout, then ECO 1 in build/homer_ame_eco1
+    make eco-handoff         # the views of the ECO layout, in build/handoff_eco1
+    make eco-handoff-checks ECO_SIGNOFF_SLACKS="0.188 0.250 0.067 0.067"
+
+Hand-off h4 built them from the same layout, and every hand-off check
+passed (`runs/handoff-h4.rst`). The views are the files that the release
+1.0 section lists. The abstract, pin order and slice script are those of
+1.1, since ECO 1 keeps pins, outline and placement.
 
 ## Release 1.1
 
@@ -344,7 +359,8 @@ pytest. The hand-off constraints check also runs `strace`. Only `SIGNOFF PASS` i
                                                           # the clock trees of the routed layout, arrivals at slow
 
 `.ci/run` installs pytest and runs `make ci`. A clean `make ci` takes 15 to 27
-minutes on this machine (24 minutes with the ECO, beside a sign-off run),
-and a whole `make signoff` of one layout 104 minutes (r5) to 230 minutes
-(r4, beside two other runs), most of it in the kit's first extra DRC deck. The flow alone, synthesis
-to GDS, takes four to ten minutes at eight threads.
+minutes on this machine (24 minutes with the ECO, beside a sign-off run).
+A whole `make signoff` of both layouts took 245 minutes alone on the machine
+(r8), most of it in the kit's first extra DRC deck, whose time varies more
+than twofold between runs. The flow alone, synthesis to GDS, takes four to
+ten minutes at eight threads.
