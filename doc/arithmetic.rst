@@ -327,8 +327,9 @@ macro A holds bits 127 to 64 and macro B bits 63 to 0. The current path is
    i = fp_mul(V, y)
 
 and the arc voltage u = fp_mul(i, r) is computed for every word. With closed
-contacts g is +inf, so r = +0, i = fp_mul(V, recip(R)) and u = +0, and the
-state is not updated. With the contacts open the new conductance is
+contacts the lane uses g = +inf, so r = +0, i = fp_mul(V, recip(R)) and
+u = fp_mul(i, +0), a zero with the sign of i (NaN for an infinite or NaN i),
+and the state is not updated. With the contacts open the new conductance is
 
 .. code-block:: text
 

@@ -217,7 +217,9 @@ reaches the pole-state read, one cycle after sampling, as
 with the operations of the arithmetic section. After the current, the lane
 computes the arc voltage u = i * r for playback and the pole's new
 conductance. For a word sampled at edge n, the pole's state is read in the
-cycle after edge n, and the new state is written back at edge n + 58.
+cycle after edge n, and the new state is written back at edge n + 58. The word
+takes its parameter set with that state, and reads its parameter entry at
+edge n + 20.
 
 A word whose pole index is 48 or more, or whose pole does not belong to the
 lane it was sent on, still produces one current word on that lane with its
@@ -225,9 +227,10 @@ pole index and the current 0x7FC00000 (quiet NaN). It reads and writes no
 state, logs no event, gives no playback sample, sets the sticky status bit
 ``BAD_POLE`` and counts in ``BAD_POLE_COUNT``.
 
-A pole sent again while an earlier word of the same pole is still in flight
-(read but not yet written back) reads the state as it stands, which does not
-yet hold the earlier word's update. Both words write back in order, so the
+A word is in flight from its state read to edge n + 58, whether its contacts
+are open or closed. A pole sent again while an earlier word of the same pole
+is still in flight reads the state as it stands, which does not yet hold the
+earlier word's update. Both words write back in order, so the
 later word's state wins. The second word sets the sticky status bit
 ``HAZARD`` and counts in ``HAZARD_COUNT``.
 
@@ -289,9 +292,10 @@ The block keeps each pole's state in flops.
      - 0
      - parameter set used by this pole's words
 
-While ``closed`` is 1, the state is not updated and g stays +inf. At a
-separation g becomes ``G_OPEN``, and at a close g becomes +inf. Both clear
-``extinct`` and ``sign_valid``.
+While ``closed`` is 1, the lane does not update the state. At a separation g
+becomes ``G_OPEN``, and at a close g becomes +inf. Both clear ``extinct`` and
+``sign_valid``. A ring write of ``G`` while the contacts are closed is stored
+and reads back, but closed contacts are computed with r = +0.
 
 When a word's state is written back with the contacts open, the lane sets
 
@@ -307,7 +311,9 @@ When a word's state is written back with the contacts open, the lane sets
 
 The comparisons are those of ``fp_compare``. A word logs at most a current
 zero and one of extinction or reignition. These arc events go to the arc
-history.
+history. A word's arc events share one arc entry, with their kind bits ORed.
+Words in flight when ``G_MIN`` or ``G_EXT`` is written may use the old or the
+new value.
 
 A contact change (a close or a separation) or a ring write to a pole's ``G``
 or ``FLAGS`` register cancels the write-back, the flag updates and the arc
@@ -353,7 +359,7 @@ dropped, logged with the trip in the same contact entry, and counted in
      - closing, timer = ``CLOSE_DELAY[b]``
      -
    * - closing
-     - open, close abandoned
+     - open, close abandoned, timer 0
      - no change
      - closed, contacts made on all three poles
 
@@ -386,14 +392,24 @@ Writing 1 to ``CONTROL.RUN`` starts the sequencer at entry ``SEQ_POINTER``.
 It reads one entry, waits until ``STEP_COUNT`` is at least the entry's step,
 performs the action, advances ``SEQ_POINTER`` and reads the next. Entries
 that are due act one every two cycles. The end action, or entry 255 having
-acted, clears ``RUN`` and sets the sticky status bit ``SEQ_DONE``. Writing 0
-to ``RUN`` stops the sequencer after the action in progress. A trip or close
-of a breaker index above 15, or a parameter-set action on a pole above 47,
-is skipped and counts in ``CONFLICT_COUNT``.
+acted, clears ``RUN`` and sets the sticky status bit ``SEQ_DONE``. The end
+action advances ``SEQ_POINTER`` like every other action, and the pointer wraps
+from 255 to 0. Writing 0 to ``RUN`` stops the sequencer after the action in
+progress. A write of ``SEQ_POINTER`` while ``RUN`` is 1 drops the entry that
+the sequencer holds, and the sequencer reads the written entry next. A trip or
+close of a breaker index above 15, or a parameter-set action on a pole above
+47, is skipped and counts in ``CONFLICT_COUNT``.
 
-A parameter-set action sets the pole's ``param_set`` bit. Words that have
-already read their parameters keep them. Software writes the inactive set and
-then switches with a list action or by writing ``FLAGS``.
+An entry that waits for its step N acts so that its command is seen in the
+cycle after edge s + 5 of the strobe at which ``STEP_COUNT`` reaches N, with
+timestamp {N, 2}, and acts on the breaker at edge s + 6. A list command
+carries the timestamp of the cycle in which it is seen, as a relay input
+does.
+
+A parameter-set action sets the pole's ``param_set`` bit at the edge at which
+a trip of the same entry would act on the breaker. Words that have already
+read their state keep the set that they took with it. Software writes the
+inactive set and then switches with a list action or by writing ``FLAGS``.
 
 History
 -------
@@ -424,12 +440,17 @@ Contact kind bits: 0 trip from ``amp_trip``, 1 trip from the event list,
 
 Commands of one breaker that arrive in the same cycle share one entry, with
 their kind bits ORed. Contact events wait in one pending entry per breaker and
-kind group (commands, separation, contacts made), and a ring entry is written
-for one pending entry per cycle, lowest breaker first. A new event for a
-pending entry that has not yet been written is dropped and counted in
-``CONTACT_LOST``. Arc events wait in a 32-entry queue per lane, which the
-recorder empties one entry per cycle, lane by lane in turn. A full queue
-drops the new entry and counts in ``ARC_LOST``.
+kind group (commands, separation, contacts made). A ring entry is written for
+one pending entry per cycle, lowest breaker first, and for one breaker
+commands, then separation, then contacts made. Separations and contacts made
+of a strobe at edge s enter their pending entries with the commands seen in
+the cycle that ends with edge s + 4. A new event for a pending entry that has
+not yet been written is dropped and counted in ``CONTACT_LOST``. An event that
+arrives in the cycle in which its pending entry is written fills the entry
+again. Arc events wait in a 32-entry queue per lane, which the recorder
+empties one entry per cycle, lane by lane in turn. A queue that holds 32
+entries drops a new entry even in a cycle in which the recorder takes one,
+and counts it in ``ARC_LOST``.
 
 Each ring has a write pointer (``CONTACT_WPTR``, ``ARC_WPTR``), which the
 recorder advances, and a read pointer (``CONTACT_RPTR``, ``ARC_RPTR``), which
@@ -450,7 +471,12 @@ on the port unchanged until it is taken, except at a core reset (see the
 Resets section).
 
 Each word's sample goes to the playback buffer of its step's parity, at the
-pole's address. Step N's buffer is handed to the streamer at the edge 72
+pole's address. A word sampled at edge n puts its sample into its lane's
+16-entry queue at edge n + 28. The merge takes one sample a cycle from the
+queues in turn, starting after the lane it took last, and writes it at the
+next edge, so at n + 30 at the earliest.
+
+Step N's buffer is handed to the streamer at the edge 72
 cycles after edge s + 3 of the strobe that ends step N, with ``PB_SELECT`` as
 it stands in the cycle before. A selected pole is empty in a step when no
 merge write of that step stored a sample of it. That is the case when the
@@ -462,8 +488,8 @@ word. It never makes a pole empty or stored, and a stored pole is sent as the
 word that the buffer holds when the streamer reads it. A buffer is
 being read from its handover
 edge to the edge at which its last sample is taken. With ready held high, a
-full selection of 48 poles takes 53 cycles from the handover to its last
-sample.
+selection of n poles takes n + 5 cycles from the handover to its last sample
+(53 for 48), and ready held low delays it by at most as many cycles.
 
 Steps are dropped whole, never in part. Step N is dropped when its buffer is
 still being read in the cycle that ends with edge s + 3 of its own first
@@ -471,9 +497,11 @@ strobe, or when the streamer is still reading an earlier step in the cycle
 that ends with its handover edge. A dropped step counts once in
 ``PB_DROPPED`` and is never handed over. A sample that is written while its
 buffer is being read, including every sample of a step dropped at its first
-strobe, is dropped and counted in ``PB_LATE``. So is a sample that finds its
-lane's 16-entry sample queue full. With an empty selection nothing is sent
-and no step is dropped.
+strobe, is dropped and counted in ``PB_LATE``. A merge write at the handover
+edge itself is in time, and one at the edge that takes the buffer's last
+sample is late. A sample that finds its queue holding 16 samples is late too,
+even if one leaves at that edge. With an empty selection nothing is sent and
+no step is dropped.
 
 Empty samples and ``PB_EMPTY``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -529,10 +557,6 @@ high, but the block records nothing for it, and ``PB_EMPTY`` stays clear. A
 sample still offered after E2 is withdrawn and never offered again. A ring
 reset alone does not touch ``PB_EMPTY``. Reading ``STATUS`` does not clear
 it.
-
-Bits of ``STATUS``, ``CONFIG`` and ``PB_SELECT_HIGH`` outside their listed
-fields read 0 and ignore writes, in both revisions. Software writes 0 there,
-masks them on reads, and takes the lane count from ``CONFIG`` bits 1:0 only.
 
 Configuration ring
 ------------------
@@ -603,6 +627,8 @@ falls before B8 abandons the frame.
 
 A write or read starts only when B8 is reached, no access is in progress and
 the core is not in reset. A frame with any of these missing starts nothing.
+A frame with a bad command starts nothing, and its status byte still shows
+the last access.
 The status byte of a frame that started an access shows ``ACCEPTED`` with
 ``DONE``, ``REFUSED`` and ``BAD_ADDRESS`` clear. The host then sends status
 frames until ``DONE`` or ``REFUSED``. A status frame never shows ``BUSY``.
@@ -718,7 +744,8 @@ Register map
      - ``BREAKER[b]``
      - R
      - 0
-     - bits 1:0 state (0 closed, 1 opening, 2 open, 3 closing), bits 31:16 timer
+     - bits 1:0 state (0 closed, 1 opening, 2 open, 3 closing), bits 31:16 timer,
+       0 when closed or open
    * - 0x0200
      - ``CONTACT_WPTR``
      - R
@@ -781,6 +808,10 @@ Register map
      - bit 0 ``closed``, 1 ``extinct``, 2 ``sign_valid``, 3 ``last_sign``,
        4 ``param_set``; a write changes only ``param_set``
 
+Bits of every register outside its listed fields read 0 and ignore writes, in
+both revisions. Software writes 0 there, masks them on reads, and takes the
+lane count from ``CONFIG`` bits 1:0 only.
+
 Memory map
 ----------
 
@@ -831,13 +862,14 @@ Where requests meet
      - The lane may see the new half with the old other half. Software
        writes the inactive set and switches afterwards.
    * - Parameter-set switch while a word of that pole is in flight
-     - The word keeps the parameters it has read. Words read after the
-       switch use the new set.
+     - The word keeps the set that it took with its state. Words whose state
+       is read after the switch use the new set.
    * - Ring access to the event list while the sequencer reads it
      - The sequencer reads. The ring access waits for a free cycle, at most 2.
    * - Ring read of a history ring while the recorder writes it
      - The recorder writes. The ring read waits for a cycle without a write
-       to that ring, at most 48 cycles.
+       to that ring, at most 256 cycles, since the recorder writes one entry
+       a cycle and none to a full ring.
    * - Playback merge writes and streamer reads
      - They use different buffers. A ring access to a buffer waits for a
        cycle without a merge write or streamer read of that buffer.
@@ -894,9 +926,11 @@ The ring slave keeps passing frames. It answers every status frame with
 the core with ``REFUSED``. An access that the core had already performed
 before its reset may still end as ``REFUSED``.
 
-A ring reset alone clears the ring slave. Bytes held in the slave are lost,
-and ``ring_frame_out`` is low during the reset. An access already passed to
-the core is still performed, and its result is lost. The core and its
+A ring reset alone clears the ring slave, and the frame state that it holds
+is lost. During the reset ``ring_dout`` keeps passing the input bytes, with
+``ring_frame_out`` low. A ring reset clears ``DONE``, ``REFUSED`` and
+``BAD_ADDRESS``, and B4 to B7 read 0 until a read completes. An access already
+passed to the core is still performed, and its result is lost. The core and its
 traffic are not affected.
 
 Both resets together clear both sides. The core's memories keep their
