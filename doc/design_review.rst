@@ -438,3 +438,73 @@ The review also noted that a stored sample can itself be the quiet NaN where
 the arithmetic gives one, for example u = i * r of a closed pole with
 R = +0. That is the arithmetic's outcome and not an empty sample, and ECO 1
 leaves it as release 1.1 gives it.
+
+ECO 2 review
+------------
+
+ECO 2 makes the ring frame port take an access's outcome and read data only
+outside B4 to B7 of a frame addressed to it. The change was worked through
+the frame port byte by byte, for a completion landing at each byte of a
+passing status, read or write frame, and for a core reset in the same
+places. The fixes are in the interface specification (Configuration ring).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Finding
+     - Fix
+     - Covered by
+   * - F1
+     - high
+     - A read that waits in the core and completes while the next status
+       frame's B7 is in the slave gave ``DONE`` with three bytes of the
+       previous read and one of the new word (AA BB CC 59 84). The host
+       takes a wrong word and can't tell.
+     - The outcome and the read data load only at an edge that samples none
+       of B4 to B7 of a frame to this slave, so such a frame shows the
+       access in progress and the next one shows ``DONE`` with its data.
+     - Bench run ``ring``: parameter reads behind full-rate steps and
+       contact history reads behind the recorder, with the completion swept
+       over every byte of a status frame 1 idle byte behind.
+   * - F2
+     - medium
+     - A read or write frame 1 to 3 idle bytes behind a read that completed
+       while it passed showed ``PRESENT``, ``DONE`` and ``BUSY`` (0x86), and
+       was not started.
+     - The same hold. The frame shows ``BUSY`` without ``DONE``, or
+       ``ACCEPTED``.
+     - Bench run ``ring`` (read and write frames behind a read), and a check
+       in every run that no status byte shows ``BUSY`` with ``DONE``.
+   * - F3
+     - medium
+     - A status frame without ``DONE``, or a read frame refused as
+       ``BUSY``, passing while a read completed, showed B4 to B7 made of the
+       first bytes of one read and the last of the next.
+     - The same hold.
+     - Bench run ``ring``: B4 to B7 of every such frame are one read's word.
+   * - F4
+     - low
+     - The hold delays the end of an access by up to 4 ring cycles, past the
+       3 to about 6 ring cycles that the specification gave.
+     - The specification gives 3 to about 10 ring cycles and the case that
+       adds the 4.
+     - Bench run ``ring`` (every access followed to its end).
+   * - F5
+     - low
+     - A core reset seen while B4 to B7 pass would set ``REFUSED`` between
+       B4 and B8, a second way for one frame's status to change mid-frame.
+     - The refusal is held with the acknowledge and taken at the edge that
+       samples B8. The specification says so.
+     - Bench run ``reset_core``, a core reset swept over a status frame
+       behind a waiting read.
+   * - F6
+     - low
+     - A register read that waits in the core behind an access cut off by a
+       ring reset ends the same way as a waiting memory read.
+     - The same hold, which does not depend on what the core waited for.
+     - Not built as a bench case. The ring run's sweep covers the frame
+       port's side of it.
+

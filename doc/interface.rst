@@ -638,8 +638,17 @@ A write to a read-only register is ignored and ends with ``DONE``. Bits of
 in the cycle of a clearing write is kept. A frame that a ring reset cuts is
 not passed on as a frame. An access
 crosses to the core through a four-phase request and acknowledge handshake,
-and takes between 3 and about 6 ring cycles plus the core's wait for its
+and takes between 3 and about 10 ring cycles plus the core's wait for its
 resource.
+
+The slave takes an access's outcome and read data only at an edge that puts
+none of B4 to B7 of a frame addressed to it on ``ring_dout``, so the B4 to B7
+and the status byte of one frame always show one state of the slave. An
+access whose acknowledge arrives at one of those four edges ends at the edge
+that puts B8 on ``ring_dout``, up to 4 ring cycles later, and that frame's
+status byte still shows the access in progress: ``DONE`` clear in a status
+frame, and ``BUSY`` without ``DONE`` in a write or read frame. A refusal at a
+core reset seen at one of those edges is taken at the same later edge.
 
 The ring address space has 16-bit word addresses and 32-bit data. A memory
 word of 64 bits is written in two steps: the host writes bits 63:32 to
