@@ -9,6 +9,7 @@ include tests/checks.mk
 include tests/layout_checks.mk
 include tests/equivalence.mk
 include eco/eco.mk
+include eco/eco2/eco2.mk
 
 PYTHON_EXE ?= python3
 
@@ -338,11 +339,11 @@ check-floorplan:
 	openroad -no_init -no_splash -threads $(THREADS) -exit tests/check_floorplan.tcl
 
 # Checks that CI runs, in this order: the function on the RTL, then the flow at full size through detailed routing and
-# the checks on its results, then ECO 1 on that layout through its detailed route, its netlist's equivalence with the
-# patched RTL and its bench. equivalence-release needs release 1.0's commit in the checkout's history, which a shallow
+# the checks on its results, then ECO 1 on that layout and ECO 2 on ECO 1's, each through its detailed route, its
+# netlist's equivalence with its patched RTL and its bench. equivalence-release needs release 1.0's commit in the checkout's history, which a shallow
 # clone lacks, so only make signoff runs it.
 ci: model-test fpu-check reference-check bench final check-route check-floorplan check-slices early equivalence \
-    scan-check reset-check eco eco-check-route eco-equivalence eco-bench
+    scan-check reset-check eco eco-check-route eco-equivalence eco-bench eco2 eco2-check-route eco2-equivalence eco2-bench
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -359,23 +360,27 @@ bench:
 early: $(RESULTS)/5_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/5_place.def --out build/signoff/early
 
-# The whole sign-off: release 1.1's flow from a clean checkout to GDS, ECO 1 on it, the command on each layout, and the
-# project's own checks on each. Every part runs, and the target fails if any of them failed. SIGNOFF_ARGS and
-# ECO_SIGNOFF_ARGS (--record writes the run's figures to runs/signoff.csv, for a layout that moves them) go to each
-# configuration's run. The two runs go one after the other: side by side, each holding about 12 GB, one was killed
-# for memory when the DRC decks ended (sign-off r7).
+# The whole sign-off: release 1.1's flow from a clean checkout to GDS, ECO 1 on it and ECO 2 on ECO 1's layout, the
+# command on each layout, and the project's own checks on each. Every part runs, and the target fails if any of them
+# failed. SIGNOFF_ARGS, ECO_SIGNOFF_ARGS and ECO2_SIGNOFF_ARGS (--record writes the run's figures to runs/signoff.csv,
+# for a layout that moves them) go to each configuration's run. The runs go one after the other: side by side, each
+# holding about 12 GB, one was killed for memory when the DRC decks ended (sign-off r7).
 SIGNOFF_ARGS =
 ECO_SIGNOFF_ARGS =
+ECO2_SIGNOFF_ARGS =
 signoff:
-	rm -rf $(RESULTS) $(ECO_RESULTS)
+	rm -rf $(RESULTS) $(ECO_RESULTS) $(ECO2_RESULTS)
 	$(MAKE) gds power-sources
 	$(MAKE) eco eco-gds
+	$(MAKE) eco2 eco2-gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
 	signoff run signoff/$(ECO_DESIGN).toml -j $(THREADS) $(ECO_SIGNOFF_ARGS) --out build/signoff/$(ECO_DESIGN) \
 	    || status=1; \
+	signoff run signoff/$(ECO2_DESIGN).toml -j $(THREADS) $(ECO2_SIGNOFF_ARGS) --out build/signoff/$(ECO2_DESIGN) \
+	    || status=1; \
 	for check in check-floorplan check-route check-slices check-clock scan-check reset-check equivalence \
-	    equivalence-release eco-checks; do \
+	    equivalence-release eco-checks eco2-checks; do \
 	    $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -870,3 +870,70 @@ and gates of the kinds that the patch uses near the streamer and the
 register block. The change would then be made by rewiring those spares in
 Metal1 to Metal5, and the clock leaves and scan links would need the same
 care as here.
+
+ECO 2
+-----
+
+ECO 2 changes the released 1.2 layout in place, as ECO 1 changed 1.1's.
+Release 1.2's RTL, constraints, bench and scripts stay as they are, ECO 1's
+patches and stage included, so ``make`` still rebuilds its routed database.
+``make eco2-source`` applies ECO 1's patches and then those in
+``eco/eco2/`` to a copy. The interface specification gives the rule that the
+change makes true (Configuration ring): the B4 to B7 and the status byte of
+one frame always show one state of the slave.
+
+Where the change sits
+~~~~~~~~~~~~~~~~~~~~~
+
+In the ring frame port a hold term is high while the pin registers hold B4
+to B7 of a frame addressed to this slave. It blocks the two ways an access
+ends, the acknowledge (request low, ``DONE`` and ``BAD_ADDRESS`` set) and the
+refusal at a core reset, and it closes the read data's clock gate. Those
+registers then load at the latest at the edge that puts the frame's B8 on
+``ring_dout``, and that status byte still comes from the state before the
+edge. No register is added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers changed
+     - Registers added
+   * - ring frame port
+     - ``request``, ``done``, ``refused`` and ``bad_address`` (next state),
+       and ``read_data`` through the enable of its clock gate
+       ``u_gate_read_data``
+     - none
+
+An access can end up to 4 ring cycles later than before, so the
+specification gives 3 to about 10 ring cycles for an access where it gave 3
+to about 6. The core holds its acknowledge and response until the request
+falls, so the longer wait changes nothing on the core side.
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+The stage is ECO 1's, with three differences. ``flow/eco_patch.py`` also
+compares the enable of every clock gate (``--clock-gates``), since the read
+data's gate changes, and the copies of the cones are named ``eco2_*``.
+``flow/eco2.tcl`` applies the patch to release 1.2's routed DEF, whose
+SHA-256 must be that of sign-off r8. The patch adds no flop, so no clock
+leaf or scan link changes, and the stage stops if a patch would add one.
+The stage also lists every clock net whose wire the router redrew. In
+ECO 2 the router redrew one, the ``ring_clk`` leaf that clocks ``request``,
+with a detour of a few micrometres next to the new cells, and the ``clk``
+tree kept every wire (ECO e2).
+
+Estimate
+~~~~~~~~
+
+The hold term is about 5 gates over the frame marker, the byte position and
+the target flag. Each changed input's cone is copied down to the registers:
+the next state of ``request``, ``done``, ``refused`` and ``bad_address`` over
+the acknowledge, the core ready copy, the commands and the outcome, about 5
+gates each, and the gate's enable about 3, so about 30 gates with the terms
+that they share. With up to one repair buffer in five of the about 50
+changed nets, the estimate is 40 cells at most. The configuration
+``homer_ame_eco2`` holds ``cells_added`` to that and ``cells_moved`` to 0.
+As with ECO 1, the base carries no spare cells, so every mask from Activ up
+to Metal5 changes.

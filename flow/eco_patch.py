@@ -327,6 +327,8 @@ def main():
     parser.add_argument("--old", help="synthesized netlist of the start layout's RTL")
     parser.add_argument("--patched-netlist", help="where to write that netlist with the same cones")
     parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--clock-gates", action="store_true",
+                        help="also patch clock gates whose enable computes another function")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -401,11 +403,18 @@ def main():
             stack.extend(n for p, n in new.pins[name].items() if not library.is_output(new.masters[name], p))
         return False
 
+    gates = []
+    if arguments.clock_gates:
+        gates = sorted(name for name, master in new.masters.items() if library.kinds[master] == "clock_gate")
+        for name in gates:
+            if name not in layout.masters:
+                sys.exit(f"{name}: a new clock gate needs a place in the built clock tree, which the patch does not make")
+
     changed = []
-    for name in registers:
+    for name, pins in [(name, ("D", "RESET_B")) for name in registers] + [(name, ("GATE",)) for name in gates]:
         if name in added:
             continue
-        for pin in ("D", "RESET_B"):
+        for pin in pins:
             net = new.pins[name].get(pin)
             layout_net = layout.pins[name].get(pin)
             if net is None:
