@@ -70,6 +70,28 @@ corners, 14 to 18 ps later than 1.1's. Four scan chains are longer (see
 Scan). The views of release 1.2 are those of hand-off h4, and their timing
 models carry the new arrivals.
 
+Release 1.3 (ECO 2)
+-------------------
+
+Release 1.3 is release 1.2's layout with ECO 2, which changes when the ring
+slave takes the end of an access. The B4 to B7 and the status byte of every
+frame now show one state of the slave. In release 1.2 a status or read
+frame that passed while a waiting access ended could show ``DONE`` with the
+bytes of the previous read, ``BUSY`` together with ``DONE``, or a word made
+of two reads' bytes.
+
+Software that sends status frames until ``DONE`` or ``REFUSED`` and takes
+B4 to B7 of the frame that shows ``DONE`` reads the right word on release
+1.3, where on 1.2 it could take a wrong one with no sign. An access may end
+up to 4 ring cycles later than on 1.2, so the host can need one status frame
+more, and an access takes 3 to about 10 ring cycles plus the core's wait
+for its resource. Nothing else at the ports or registers changes. ``CONFIG``
+reads revision 1 on both, so software can't tell 1.2 from 1.3 by a register.
+
+ECO 2 keeps pins, outline, grid, SRAMs, the clock tree's cells and every
+flop, and the scan chains are those of release 1.2. The figures of release
+1.2 above hold for release 1.3, and sign-off r9 judged its layout.
+
 Outline and neighbours
 ----------------------
 

@@ -341,3 +341,14 @@ routing. Cell area leaves out SRAMs and fill.
      - 0
      - 2.23
      - release run of 1.2, ``SIGNOFF PASS``, 6 of 6 faults caught
+   * - ECO e2
+     - 643bb2d
+     - 1
+     - ECO 2 on the release 1.2 layout through detailed routing, and the own checks
+     - +0.113
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 2.23
+     - 29 cells added, 12 removed, none moved; one ``ring_clk`` leaf redrawn; flow's figures on sign-off's corner sets

@@ -29,3 +29,18 @@ homer_ame_eco1,setup_slack_ns,0.187653
 homer_ame_eco1,synth_cells,100902
 homer_ame_eco1,timed_endpoints,103833
 homer_ame_eco1,wire_length_um,8.79017e+06
+homer_ame_eco2,bench_latency_cycles,27
+homer_ame_eco2,bench_step_cycles,74
+homer_ame_eco2,cell_area_um2,2.23274e+06
+homer_ame_eco2,core_area_um2,4.41454e+06
+homer_ame_eco2,die_area_um2,4.45138e+06
+homer_ame_eco2,excepted_endpoints,8674
+homer_ame_eco2,exceptions,19
+homer_ame_eco2,hold_slack_ns,0.06719
+homer_ame_eco2,max_delays_ns,6.45
+homer_ame_eco2,period_ns,6.45
+homer_ame_eco2,power_mw,32.079
+homer_ame_eco2,setup_slack_ns,0.187653
+homer_ame_eco2,synth_cells,100919
+homer_ame_eco2,timed_endpoints,103833
+homer_ame_eco2,wire_length_um,8.79155e+06
