@@ -17,6 +17,9 @@ reference_commit=${EQUIVALENCE_REFERENCE:-}
 corrupt=${EQUIVALENCE_CORRUPT:-0}
 threads=${EQUIVALENCE_THREADS:-4}
 wall_limit=${EQUIVALENCE_WALL:-1200}
+# eqcheck's search differs from run to run, and the proof of ECO 2's routed netlist ended undecided at the budget in one
+# run of five. An undecided proof (exit 2) is therefore run once more, and only an equivalent verdict passes.
+attempts=${EQUIVALENCE_ATTEMPTS:-2}
 memory_limit=${EQUIVALENCE_MEMORY:-16}
 lanes=${LANES:-$(sed -n 's/^LANES = //p' flow/settings.mk)}
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2}
@@ -87,7 +90,16 @@ prove() {
   sed -e "s|@GOLDEN@|$golden|g" -e "s|@CANDIDATE@|$candidate|g" -e "s|@RUN@|$name|g" -e "s|@LIBERTY@|$liberty|" \
     -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall_limit|" -e "s|@MEMORY@|$memory_limit|" \
     -e "s|@REPORT@|$job.json|" -e "s|@LOG@|$job.log|" "$template" > "$work/$job.yaml"
-  (cd "$work" && eqcheck --config "$job.yaml") > "$work/$job.out" 2>&1 || status=$?
+  for (( attempt = 1; attempt <= attempts; attempt++ )); do
+    status=0
+    rm -f "$work/$job.json"
+    (cd "$work" && eqcheck --config "$job.yaml") > "$work/$job.out" 2>&1 || status=$?
+    if [[ $status -ne 2 || $attempt -eq $attempts ]]; then
+      break
+    fi
+    echo "$step: undecided in attempt $attempt, eqcheck exit 2 (log kept as $work/$job.out.$attempt), running it again"
+    mv "$work/$job.out" "$work/$job.out.$attempt"
+  done
   grep -E 'Found difference|Verdict|diagnosis' "$work/$job.out" | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] //' || true
   [[ -f "$work/$job.json" ]] || fail "$step: no report from eqcheck, exit $status (log $work/$job.out)"
   python3 - "$work/$job.json" "$work/$golden" <<'EOF' || compared=$?
