@@ -936,4 +936,4 @@ that they share. With up to one repair buffer in five of the about 50
 changed nets, the estimate is 40 cells at most. The configuration
 ``homer_ame_eco2`` holds ``cells_added`` to that and ``cells_moved`` to 0.
 As with ECO 1, the base carries no spare cells, so every mask from Activ up
-to Metal5 changes.
+to Metal5 changes, as ``make eco2-masks`` shows.

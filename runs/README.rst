@@ -352,3 +352,36 @@ routing. Cell area leaves out SRAMs and fill.
      - 0
      - 2.23
      - 29 cells added, 12 removed, none moved; one ``ring_clk`` leaf redrawn; flow's figures on sign-off's corner sets
+   * - r9
+     - 643bb2d
+     - 1
+     - clean rebuild of release 1.1, ECO 1 and ECO 2, sign-off of ECO 2 and its own checks
+     - +0.188
+     - 0
+     - +0.067
+     -
+     - 0
+     - 2.23
+     - ``SIGNOFF PASS`` on the ECO 2 layout (31 checks, extra DRC rules included), 126 minutes; own checks pass, the routed netlist's proof on a second run
+   * - hand-off h5
+     - 643bb2d (layout of r9)
+     - 1
+     - hand-off views of the ECO 2 layout
+     - +0.188
+     - 0
+     - +0.067
+     -
+     -
+     - 2.23
+     - every hand-off check passes against r9's slacks
+   * - release 1.3
+     - de80c11 (layouts of r9)
+     - 1
+     - whole sign-off at the release bars
+     - +0.188
+     - 0
+     - +0.067
+     -
+     - 0
+     - 2.23
+     - release run of 1.3, ``SIGNOFF PASS``, 5 of 5 faults caught

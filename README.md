@@ -16,45 +16,51 @@ outline of 4200.96 x 1050.84 um (core). Release 1.0 synthesized to 114,026
 cells. The 1.1 RTL gates the clocks of the control units' held registers and
 synthesizes to 100,814 (sign-off r5). ECO 1 changes the released 1.1 layout
 in place for release 1.2: an empty playback sample is sent as zeros, and
-`STATUS` and `CONFIG` gain `PB_EMPTY` and the block's revision.
+`STATUS` and `CONFIG` gain `PB_EMPTY` and the block's revision. ECO 2
+changes the 1.2 layout in place for release 1.3, so that every frame of the
+configuration ring shows its read data and status byte from one state of
+the slave.
 
 ![Routed layout](doc/layout_routed.png)
 
 The picture is the routed layout of ECO 1 (ECO e1), which differs from
-release 1.1's by 185 cells among 126,000.
+release 1.1's by 185 cells among 126,000. ECO 2's differs from it by 29
+cells in one 226 x 57 um area, too small to show at this scale.
 
 ## Status
 
-Release 1.2 (ECO 1) is signed off and released. Sign-off r8, `make signoff
-ECO_SIGNOFF_ARGS=--record` in a clean clone of commit a6d8fb5, rebuilt
-release 1.1's layout with r5's `final.def` (SHA-256 1018a1ed70670bef...)
-and ECO 1 on it (302b10984dc4b71d...). Both sign-off runs ended in
-`SIGNOFF PASS`, with 31 checks on release 1.1's layout and 31 on
-ECO 1's, the kit's extra DRC rules included, and every own check passed on
-both layouts. The release run of ECO 1 in a clean clone of commit aa79fd9,
-on r8's layouts, then passed at the release bars with nothing open and all
-six faults caught (`runs/release-1.2.rst`). The table gives release 1.2's
-figures from r8, and the release 1.2 section compares them with 1.1's.
+Release 1.3 (ECO 2) is signed off and released. Sign-off r9 rebuilt, in a
+clean clone of commit 643bb2d, release 1.1's layout with r5's `final.def`
+(SHA-256 1018a1ed70670bef...), ECO 1 on it with r8's (302b10984dc4b71d...)
+and ECO 2 on that (879b8dba5ac3f827...). Its run of `homer_ame_eco2` ended
+in `SIGNOFF PASS` with 31 checks, the kit's extra DRC rules included. Every
+own check passed on the ECO 2 layout, the proof of its routed netlist on a
+second run after the first ended undecided at its time budget. The release
+run in a clean clone of commit de80c11, on r9's layouts, then passed at the
+release bars
+with nothing open and all five faults caught (`runs/release-1.3.rst`).
+Release 1.2's layout is the file that r8 signed off. The table gives release
+1.3's figures from r9, and the release 1.3 section compares them with 1.2's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, setup | 6.45 ns, no negative slack | +0.188 ns (func), +0.250 ns (shift, recovery of `rst_n` behind the test bypass) | sign-off r8 |
-| Hold, every corner and mode | no negative slack | +0.067 ns (func and shift, a playback SRAM's data input), fast corner | sign-off r8 |
-| Latency, Thevenin word to current | at most 36 cycles | 27 cycles in every bench run | sign-off r8 (bench) |
-| Full 48-pole step, first word to last current | at most 83 cycles at one lane | 74 cycles | sign-off r8 (goals) |
-| Static IR drop | 3% per rail | 0.063% (VDD), 0.057% (VSS), from the chip's TopMetal2 feed points | sign-off r8 |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations | sign-off r8 (routing) |
-| DRC and LVS | the kit's decks, no marker, no waiver | 0 markers on 862 rules, extra rules included; LVS clean | sign-off r8 |
-| Power, workload run | at most 60 mW (since release 1.1) | 32.1 mW at the typical corner | sign-off r8 |
-| Coverage, lines and branches | 90% each | 98.6% and 97.3% | sign-off r8 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off r8 |
-| Synthesized cells | about 105,000 (planned for two lanes), at most 210,000 | 100,902 at one lane (the patched RTL) | sign-off r8 (size) |
-| Starting utilization | 62% | 62.0% at floorplan (1.1), 65.3% routed without fill | RTL freeze, `make eco-check-floorplan` in r8 |
-| Bit slices | every lane register bit within two rows of its site | 8,914 bits, all on their sites in x and in y | `make eco-checks` in r8 |
-| ECO 1, cells moved and added | none moved, at most 250 added (the plan's estimate) | 0 moved, 185 added | sign-off r8 (goals) |
+| Core clock, slow corner, setup | 6.45 ns, no negative slack | +0.188 ns (func), +0.249 ns (shift, recovery of `rst_n` behind the test bypass) | sign-off r9 |
+| Hold, every corner and mode | no negative slack | +0.067 ns (func and shift, a playback SRAM's data input), fast corner | sign-off r9 |
+| Latency, Thevenin word to current | at most 36 cycles | 27 cycles in every bench run | sign-off r9 (bench) |
+| Full 48-pole step, first word to last current | at most 83 cycles at one lane | 74 cycles | sign-off r9 (goals) |
+| Static IR drop | 3% per rail | 0.063% (VDD), 0.057% (VSS), from the chip's TopMetal2 feed points | sign-off r9 |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations | sign-off r9 (routing) |
+| DRC and LVS | the kit's decks, no marker, no waiver | 0 markers on 862 rules, extra rules included; LVS clean | sign-off r9 |
+| Power, workload run | at most 60 mW (since release 1.1) | 32.1 mW at the typical corner | sign-off r9 |
+| Coverage, lines and branches | 90% each | 98.6% and 97.4% | sign-off r9 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off r9 |
+| Synthesized cells | about 105,000 (planned for two lanes), at most 210,000 | 100,919 at one lane (the RTL with both ECOs) | sign-off r9 (size) |
+| Starting utilization | 62% | 62.0% at floorplan (1.1), 65.4% routed without fill | RTL freeze, `make eco2-check-floorplan` in r9 |
+| Bit slices | every lane register bit within two rows of its site | 8,914 bits, all on their sites in x and in y | `make eco2-checks` in r9 |
+| ECO 2, cells moved and added | none moved, at most 40 added (the plan's estimate) | 0 moved, 29 added | sign-off r9 (goals) |
 
-Every figure is from the layouts that commit a6d8fb5 builds. Sign-off's
-checks and their outcome are recorded in `runs/` for runs r1 to r8 and for
+Every figure is from the layouts that commit 643bb2d builds. Sign-off's
+checks and their outcome are recorded in `runs/` for runs r1 to r9 and for
 each release run. The block is flat, so flat timing across a
 hierarchy does not apply: there is no hardened partition whose timing view
 could hide a path, and sign-off times every path of the one level on its
@@ -79,10 +85,11 @@ release run plants a fault for each and sees it fail (faults record f1).
 | Release equivalence | `equivalence-release` | the synthesized netlist proved equal to release 1.0's RTL in functional mode, so that with `equivalence` and sign-off's `equiv` the RTL is equal to 1.0's (record q1) |
 | Hand-off views | `check-handoff-timing`, `check-handoff-abstract`, `check-handoff-constraints` | each timing model against derated flat timing, the abstract against the pin order, and each mode's standalone constraints against sign-off's slacks |
 
-`make eco-checks` runs each of them on the ECO 1 layout, with the ECO's
-netlist and the patched RTL, and `make eco-start` holds the ECO's start to
-release 1.1's routed DEF by its SHA-256. The ECO configuration plants a
-fault for six of them.
+`make eco-checks` and `make eco2-checks` run each of them on the ECO 1 and
+ECO 2 layouts, with each ECO's netlist and patched RTL, and `make
+eco-start` and `make eco2-start` hold each ECO's start to the released
+routed DEF by its SHA-256. The ECO configurations plant a fault for six and
+five of them.
 
 `make report-power` (power by unit from a sign-off run's report), `make
 report-scan-enable` (the scan-enable tree by depth, its insertion delay and
@@ -95,8 +102,8 @@ not checks.
 `signoff/pending` is empty. These items are open, or pass with little to
 spare.
 
-- Four mutants survive the patched bench in r8, two of 30 and two of 20 in
-  control logic, against six in r5. A pole-state entry's gate enable stuck
+- Four mutants survive the patched bench in r8 and r9, two of 30 and two of
+  20 in control logic, against six in r5. A pole-state entry's gate enable stuck
   at 1 changes only power, and a clock gate's test enable stuck at 0 only
   scan shift, which the scan shift check catches. The streamer's `cfg_bad`
   stuck at 0 shows at no port, since the playback memory region has no
@@ -114,8 +121,28 @@ spare.
   and the worst clock-pin slew at typical from 55 to 95 ps, at a new
   prefetch flop (limit 150 ps). Sign-off's clock checks pass, and its
   frozen clock tree holds the tree's cells and connections, not its wires.
-  A later ECO round would hold the clock wires as special nets while the
-  changed nets are routed (sign-off r8).
+  ECO 2's stage lists every clock net whose wire changes. Its route redrew
+  one `ring_clk` leaf beside the new cells and no `clk` wire (ECO e2), but
+  the stage does not hold the clock wires, so a larger change could redraw
+  more (sign-off r8).
+- The bench builds no case of a register read that waits in the core behind
+  an access cut off by a ring reset, the third case in which release 1.2
+  gave `DONE` with the previous read's bytes. ECO 2's hold does not depend
+  on what the core waited for, and the ring run sweeps the frame port's side
+  (review row F6).
+- The proof of ECO 2's routed netlist against the patched RTL
+  (`make eco2-equivalence`) ended undecided at its 1,200 s budget in r9 and
+  passed in 143 to 297 s in four other runs. The first proof of run e2,
+  with release 1.1's synthesis hints, ended the same way (ECO e2, sign-off
+  r9), and ECO 1's routed netlist took 898 s of its 1,200 s in the `make ci`
+  beside r9. The equivalence script now runs an undecided proof once more
+  and passes only on an equivalent verdict, so two undecided runs in a row
+  still fail CI.
+- `CONFIG` reads revision 1 on releases 1.2 and 1.3, so software can't tell
+  them apart by a register. ECO 2 adds no register.
+- A clean `make ci` took 38 minutes beside sign-off r9, over the 30 minutes
+  that CI aims at (19 minutes before ECO 2). ECO 2 adds its synthesis, its
+  stage, two equivalence proofs (131 and 297 s in run e2) and its bench.
 - The scan-enable tree holds 3,634 buffers, where the 1.1 target was at most
   half of release 1.0's 3,682 (1,841). Within the kit's limit of 8 loads a
   buffer any tree needs at least 2,719 (the plan derives this), so the
@@ -132,6 +159,79 @@ spare.
 - The release equivalence holds `scan_mode` low. In test mode a reset that
   ends can let a gated register load once, which the tester's held resets
   rule out (record q1).
+
+## Release 1.3 (ECO 2)
+
+Release 1.3 is commit de80c11. Its flow rebuilds release 1.1's layout, ECO
+1 on it and ECO 2 on that, the layouts of sign-off r9, and its release run
+of `homer_ame_eco2` ended in `SIGNOFF PASS` at the release bars, with
+nothing open and each of the five planted faults caught
+(`runs/release-1.3.rst`).
+
+ECO 2 mends the configuration ring slave. In release 1.2 the slave took an
+access's outcome and read data at whatever edge the acknowledge arrived,
+which could fall in the middle of a frame addressed to it. A status frame
+could then show `DONE` with the previous read's bytes in B4 to B7, a read or
+write frame could show `BUSY` with `DONE`, and a frame's read bytes could
+mix two reads. The frame port now takes the outcome and the read data only
+at edges that put none of B4 to B7 of such a frame on `ring_dout`, so each
+frame shows one state of the slave, and an access may end up to 4 ring
+cycles later. The interface specification gives the rule (Configuration
+ring), the plan (ECO 2) where the change sits and how it is made,
+`doc/integration.rst` what it means for the chip's software, and
+`doc/design_review.rst` its review rows F1 to F6. The bench's new cases in
+the ring and reset_core runs fail 12 and 8 times on release 1.2's RTL and
+pass on the patched one (ECO e2).
+
+Release 1.2's RTL, bench, constraints and scripts stay as they are, ECO 1's
+patches and stage included. `make eco2-source` applies ECO 1's patches and
+then those in `eco/eco2/` to a copy, and `make eco2` checks that the start
+is release 1.2's routed DEF, copies the changed cones into it, removes the
+dead cells, places the new cells with every other cell locked and routes
+the changed nets (ECO e2, about two minutes). The patch compares clock gate
+enables as well as registers, since the read data's gate changes. The
+sign-off configuration `homer_ame_eco2` has the release's limits, a
+`[frozen]` table that keeps ports, pins, pin order, outline, placement and
+clock tree, and goals of no cell moved and at most 40 cells added, the
+plan's estimate.
+
+| ECO figure | ECO 1 (r8) | ECO 2 (r9) |
+|---|---|---|
+| Cells added, fill aside | 185 (goal at most 250) | 29 (goal at most 40) |
+| Start cells removed, resized, moved | 47, 0, 0 | 12, 0, 0 |
+| Nets routed again, sign-off's count | 573 | 88 |
+| Registers added, register and clock gate inputs changed | 9, 91 | 0, 5 |
+| Clock nets redrawn by the router | 19, the `clk` root among them | 1, a `ring_clk` leaf |
+| Masks changed | Activ, GatPoly, Cont, pSD, NWell, Metal1 to Metal5, Via1 to Via4 | the same (`make eco2-masks`) |
+
+As with ECO 1, the base has no spare cells, so the new gates need new base
+layers. TopVia1 and TopMetal1 do not change.
+
+| Figure | Release 1.2 (r8) | Release 1.3 (r9) |
+|---|---|---|
+| Setup, slow corner, func and shift | +0.188, +0.250 ns | +0.188, +0.249 ns (both the recovery of `rst_n`'s paths in shift) |
+| Hold, fast corner, func and shift | +0.067, +0.067 ns | +0.067, +0.067 ns |
+| Mean clock arrival of `clk`, slow, typical, fast | 1.992, 1.303, 0.901 ns | 1.992, 1.303, 0.901 ns |
+| Worst clock-pin slew, typical corner | 95 ps | 95 ps |
+| Power, typical corner, workload | 32.08 mW | 32.08 mW |
+| Static IR drop, VDD and VSS | 0.063%, 0.057% | 0.063%, 0.057% |
+| DRC, extra rules included | 0 markers | 0 markers |
+| LVS | clean | clean |
+| Mutants caught, all and control | 93.3%, 90.0% | 93.3%, 90.0% |
+| Coverage, lines and branches | 98.6%, 97.3% | 98.6%, 97.4% |
+| Ring access, ring cycles plus the core's wait | 3 to about 6 | 3 to about 10 |
+
+Release 1.3 and its hand-off views are rebuilt from a checkout of commit
+de80c11 by
+
+    make gds eco eco2 eco2-gds   # release 1.1's layout, ECO 1, then ECO 2 in build/homer_ame_eco2
+    make eco2-handoff            # the views of the ECO 2 layout, in build/handoff_eco2
+    make eco2-handoff-checks ECO2_SIGNOFF_SLACKS="0.188 0.249 0.067 0.067"
+
+Hand-off h5 built them from the same layout, and every hand-off check
+passed (`runs/handoff-h5.rst`). The views are the files that the release
+1.0 section lists. The abstract, pin order and slice script describe the
+same block as 1.1's, since neither ECO moves a pin or a start cell.
 
 ## Release 1.2 (ECO 1)
 
@@ -344,11 +444,15 @@ pytest. The hand-off constraints check also runs `strace`. Only `SIGNOFF PASS` i
     make ci          # the test command: model, unit checks, bench with coverage and mutants,
                      # the flow through detailed routing, and the checks on its results
     make gds         # synthesis to GDS in build/homer_ame
-    make signoff     # clean rebuilds of release 1.1 and ECO 1, both sign-off runs and every own check
+    make signoff     # clean rebuilds of release 1.1, ECO 1 and ECO 2, the three sign-off runs and every own check
     make eco         # ECO 1 on release 1.1's routed layout, in build/homer_ame_eco1
-    make eco-checks  # the own checks on the ECO layout
-    make eco-handoff # the ECO layout's hand-off views, in build/handoff_eco1
+    make eco-checks  # the own checks on the ECO 1 layout
+    make eco-handoff # the ECO 1 layout's hand-off views, in build/handoff_eco1
     make eco-masks   # the GDS layers that ECO 1 changes
+    make eco2        # ECO 2 on release 1.2's routed layout, in build/homer_ame_eco2
+    make eco2-checks # the own checks on the ECO 2 layout
+    make eco2-handoff # the ECO 2 layout's hand-off views, in build/handoff_eco2
+    make eco2-masks  # the GDS layers that ECO 2 changes
     make handoff     # GDS, abstract LEF, netlist, SDC, and SPEF and a timing model at each corner, in build/handoff
     make picture     # doc/layout_placed.png and doc/layout_routed.png
     make report-power POWER_SIGNOFF=build/signoff/NAME   # power by unit from a sign-off run
@@ -358,9 +462,10 @@ pytest. The hand-off constraints check also runs `strace`. Only `SIGNOFF PASS` i
     make report-clock-tree CLOCK_TREE_SPEF=build/signoff/NAME/parasitics/slow_1p08V_125C.spef
                                                           # the clock trees of the routed layout, arrivals at slow
 
-`.ci/run` installs pytest and runs `make ci`. A clean `make ci` takes 15 to 27
-minutes on this machine (24 minutes with the ECO, beside a sign-off run).
-A whole `make signoff` of both layouts took 245 minutes alone on the machine
-(r8), most of it in the kit's first extra DRC deck, whose time varies more
-than twofold between runs. The flow alone, synthesis to GDS, takes four to
+`.ci/run` installs pytest and runs `make ci`. A clean `make ci` took 38
+minutes beside a sign-off run with both ECOs (r9), and 19 minutes for
+release 1.2 with ECO 1 alone. A whole `make signoff` of release 1.1 and ECO 1
+took 245 minutes alone on the machine (r8), and ECO 2's sign-off run took
+126 minutes more (r9), most of each in the kit's first extra DRC deck, whose
+time varies more than twofold between runs. The flow alone, synthesis to GDS, takes four to
 ten minutes at eight threads.
