@@ -385,3 +385,14 @@ routing. Cell area leaves out SRAMs and fill.
      - 0
      - 2.23
      - release run of 1.3, ``SIGNOFF PASS``, 5 of 5 faults caught
+   * - release 1.2 (again)
+     - de80c11 (layouts of r9)
+     - 1
+     - release 1.2's layout at the release bars, at release 1.3's commit
+     - +0.188
+     - 0
+     - +0.067
+     -
+     - 0
+     - 2.23
+     - ``SIGNOFF PASS``, 32 checks, 6 of 6 faults caught

@@ -118,3 +118,27 @@ and the SRAMs' interiors, as every release of this block does. The hand-off
 views are not among sign-off's checks. Hand-off h4 built them from the same
 ECO layout and every hand-off check passed; they were not built again at
 aa79fd9, whose hand-off scripts are those of h4.
+
+Again at release 1.3's commit
+-----------------------------
+
+With ECO 2 built on it, release 1.2's layout was judged again at the release
+bars: ``signoff run signoff/homer_ame_eco1.toml --release -j 8`` in the
+clean clone of commit de80c11 that the release 1.3 run used, on sign-off
+r9's layouts, whose ``final.def`` of release 1.2 is byte for byte r8's. It
+took 3,674 s, beside a ``make ci``, and exited 0:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  frozen       7 of 7 items passed, 817 s
+   PASS  drc          3 of 3 items passed, 2084 s
+   PASS  gatesim      24 of 24 items passed, 2100 s
+   PASS  mutants      2 of 2 items passed, 2135 s
+   PASS  faults       6 of 6 items passed, 1347 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS homer_ame_eco1: 32 passed; not applicable: rebuilt, levels
+
+All six faults were caught as before, and the lock held 31 files, ECO 2's
+limits among them. The kit's extra DRC rules were left out, as in every
+release run. r8 ran them on this GDS.

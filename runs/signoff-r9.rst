@@ -128,5 +128,8 @@ counts, synthesized cells (100,919 against 100,902) and wire length
 Release 1.2's layout was not judged again in r9. Its ``final.def`` is the
 file that r8 signed off, and the configuration ``homer_ame_eco1``, the RTL,
 bench and patches that it reads and the make targets of its faults are
-unchanged since r8. The whole ``make signoff``, which also runs the command
-on the 1.1 and 1.2 layouts, was not run in this form.
+unchanged since r8. The release run of ``homer_ame_eco1`` at commit
+de80c11, on r9's layouts, passed it again (release 1.2 record). The whole
+``make signoff``, which also runs the command on the 1.1 and 1.2 layouts
+with the extra DRC rules, was not run in this form, so release 1.1's layout
+was last judged in r8.

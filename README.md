@@ -39,8 +39,10 @@ second run after the first ended undecided at its time budget. The release
 run in a clean clone of commit de80c11, on r9's layouts, then passed at the
 release bars
 with nothing open and all five faults caught (`runs/release-1.3.rst`).
-Release 1.2's layout is the file that r8 signed off. The table gives release
-1.3's figures from r9, and the release 1.3 section compares them with 1.2's.
+Release 1.2's layout is the file that r8 signed off, and it passed the
+release bars again at commit de80c11 (`runs/release-1.2.rst`). The table
+gives release 1.3's figures from r9, and the release 1.3 section compares
+them with 1.2's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -166,7 +168,8 @@ Release 1.3 is commit de80c11. Its flow rebuilds release 1.1's layout, ECO
 1 on it and ECO 2 on that, the layouts of sign-off r9, and its release run
 of `homer_ame_eco2` ended in `SIGNOFF PASS` at the release bars, with
 nothing open and each of the five planted faults caught
-(`runs/release-1.3.rst`).
+(`runs/release-1.3.rst`). At the same commit, on the same layouts,
+`homer_ame_eco1` passed the release bars again on release 1.2's layout.
 
 ECO 2 mends the configuration ring slave. In release 1.2 the slave took an
 access's outcome and read data at whatever edge the acknowledge arrived,
