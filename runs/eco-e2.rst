@@ -56,17 +56,13 @@ Equivalence
 
 ``make eco2-equivalence`` first took release 1.1's synthesis hints for the
 patched netlist, as ECO 1's target does. The proof ended undecided after
-1,194 s, with 61 registers of the lane's reciprocal stage without partner
-and 119 points left:
-
-.. code-block:: text
-
-   diagnosis: registers without partner (none found): golden _13175_[0], golden _13175_[1], golden _13175_[2], golden _13175_[3] and 57 more
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted 119 compare points are not decided: _13519_[10]@1, _13519_[11]@1, ...
-
-With the hints of the ECO's own synthesis, which comes from the same RTL as
-the proof's reference, both proofs pass: the patched netlist in 131 s and
-the ECO's routed netlist in 297 s. The target now takes those hints.
+1,194 s, with 61 registers of the lane's reciprocal stage paired with
+nothing and 119 compare points left (the prover's lines are in the tools
+record "Equivalence of the netlists with the RTL", section ECO 2 proofs).
+With the hints of the ECO's own synthesis,
+which comes from the same RTL as the proof's reference, both proofs pass:
+the patched netlist in 131 s and the ECO's routed netlist in 297 s. The
+target now takes those hints.
 
 Results
 -------

@@ -53,13 +53,10 @@ slices (8,914 bits on their sites), clock (18,740 sinks at both corners),
 scan shift through all 16 chains, the four-state reset check on the routed
 netlist and on the patched RTL, and the proof of the patched netlist passed.
 The proof of the routed netlist against the patched RTL ended undecided at
-its 1,200 s budget, with the same diagnosis as the first proof of run e2,
-so ``make eco2-checks`` exited 1:
-
-.. code-block:: text
-
-   diagnosis: registers without partner (none found): golden _13175_[0], golden _13175_[1], golden _13175_[2], golden _13175_[3] and 57 more
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted 132 compare points are not decided: _13519_[10]@1, ...
+its 1,200 s budget, with 132 compare points of the lane's reciprocal left,
+as in the first proof of run e2, so ``make eco2-checks`` exited 1. The
+prover's lines are in the tools record "Equivalence of the netlists with the
+RTL", section ECO 2 proofs.
 
 The same proof on r9's netlist, run again by hand with the same script,
 passed in 201 s at four threads and in 143 s at eight, and it passed in
@@ -81,7 +78,6 @@ ran the proof twice and failed, as it must.
    RESET PASS build/homer_ame_eco2/final.v
    RESET PASS RTL
    EQUIVALENCE PASS .../build/homer_ame_eco2/eco_synth.v
-   EQUIVALENCE FAIL reference: eco2_final/first.v against eco2_final/reference.v, eqcheck exit 2
    EQUIVALENCE PASS .../build/homer_ame_eco2/final.v             (run again, four threads)
 
 The recorded figures equal release 1.2's of r8 but for the ECO's own
